@@ -10,6 +10,7 @@ include flow/settings.mk
 include flow/$(LEVEL)/settings.mk
 include flow/layout.mk
 -include flow/$(LEVEL)/layout.mk
+-include flow/$(LEVEL)/eco.mk
 LAYOUT_MK := flow/layout.mk $(wildcard flow/$(LEVEL)/layout.mk)
 
 BUILD_DIR := build/$(LEVEL)
@@ -129,11 +130,23 @@ $(BUILD_DIR)/5_grt.inputs: $(BUILD_DIR)/4_cts.odb FORCE
 $(BUILD_DIR)/5_grt.odb: $(BUILD_DIR)/5_grt.inputs
 	$(call openroad,flow/global_route.tcl,5_grt)
 
-# 5d. Detailed route
+# 5d. Detailed route. A level whose flow/LEVEL/eco.mk sets ECO_ROUTE = 1
+# runs flow/eco.tcl instead, which routes the same way and then, in the same
+# session, repairs on the extracted wires and routes the changed nets again.
+ECO_ROUTE ?= 0
+empty :=
+space := $(empty) $(empty)
+ROUTE_SCRIPT := $(if $(filter 1,$(ECO_ROUTE)),flow/eco.tcl,flow/detail_route.tcl)
+ECO_FILES := $(if $(filter 1,$(ECO_ROUTE)),$(space)flow/eco.tcl flow/budgets.tcl flow/reports.tcl flow/$(LEVEL)/eco.mk $(PART_CLOCK_REPORT))
+ECO_VALUES := $(if $(filter 1,$(ECO_ROUTE)),$(space)$(POST_CTS_VALUES) $(GRT_LAYER_ADJUSTMENTS) $(HOLD_SLACK_MARGIN) $(HOLD_BUFFER_PERCENT) $(SETUP_SLACK_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_BUDGET_MARGIN) $(CUT_RESISTANCE) $(RCX_RULES))
+export ECO_SLEW_MARGIN ECO_BUDGET_MARGIN PART_CLOCK_REPORT
+ifeq ($(ECO_ROUTE),1)
+$(BUILD_DIR)/5_route.odb: FLOW_CORNERS := $(POST_CTS_CORNERS)
+endif
 $(BUILD_DIR)/5_route.inputs: $(BUILD_DIR)/5_grt.odb FORCE
-	$(call stamp,$< $(COMMON_TCL) $(LAYOUT_MK) flow/detail_route.tcl,$(OPENROAD_VALUES) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(DETAILED_ROUTE_ITERATIONS))
+	$(call stamp,$< $(COMMON_TCL) $(LAYOUT_MK) flow/detail_route.tcl$(ECO_FILES),$(OPENROAD_VALUES) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(DETAILED_ROUTE_ITERATIONS)$(ECO_VALUES))
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
-	$(call openroad,flow/detail_route.tcl,5_route)
+	$(call openroad,$(ROUTE_SCRIPT),5_route)
 
 # 6. Fill, final database, DEF, netlist and parasitics, then the final timing
 # of each mode as sign-off reads it

@@ -8,6 +8,9 @@ RTL_FILES        = $(sort $(wildcard rtl/*.sv))
 SYNTH_BLACKBOXES := vcor_part
 LCU_MAP          := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
+# Eight threads: on four, the top's detailed route took 2 h 16 min
+NUM_THREADS := 8
+
 # The placed partition's abstract and its timing views, one corner each
 PART_DIR        := build/vcor_part
 LEVEL_LEFS      := $(PART_DIR)/vcor_part.lef
@@ -26,6 +29,7 @@ TOP_MIDDLE_GAP      := 12
 TOP_EAST_WIDTH      := 112
 TOP_CORRIDOR_OFFSET := 6
 TOP_CORRIDOR_WIDTH  := 30
+TOP_PDN_PART_HALO   := 0.54
 CORE_MARGIN         := 1.08
 MACRO_ROW_HALO_X    := 1.0
 MACRO_ROW_HALO_Y    := 1.08
