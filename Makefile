@@ -218,9 +218,10 @@ picture:
 	done
 
 # Every level to GDS, the partition first and the top from its routed views,
-# then sign-off of each level. SKIP_SIGNOFF=1 stops after the GDS and the
-# pictures. Both sign-off runs take long; the verdict of each is in
-# build/signoff/LEVEL/report.json.
+# then sign-off of each level and the project's own checks on sign-off's
+# netlists and parasitics, each also on its bad input. SKIP_SIGNOFF=1 stops
+# after the GDS and the pictures. Both sign-off runs take long; the verdict of
+# each is in build/signoff/LEVEL/report.json.
 SKIP_SIGNOFF ?= 0
 SIGNOFF_ARGS ?= -j 8
 signoff:
@@ -230,6 +231,8 @@ signoff:
 	status=0; \
 	signoff run signoff/vcor_part.toml $(SIGNOFF_ARGS) --out build/signoff/vcor_part || status=1; \
 	signoff run signoff/vcor_top.toml $(SIGNOFF_ARGS) --out build/signoff/vcor_top || status=1; \
+	$(MAKE) check-own CHECK_SOURCE=signoff || status=1; \
+	$(MAKE) check-own-fail CHECK_SOURCE=signoff || status=1; \
 	exit $$status
 
 # CI: the partition through global placement, then the checks. It fails on a
