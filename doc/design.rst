@@ -258,10 +258,13 @@ Power
 -----
 
 The partition grid has rails on M1 and M2 and straps on M5 and M6, tighter over the counter array, where every
-counter toggles every cycle. Its M6 straps are the block's supply pins. The top adds M5 and M6 straps in its own
-areas, M7 straps across the whole die that land on the partitions' M6 pins, and a mesh on M8 and M9. The block is fed
-from the chip's flip-chip bumps, a VDD and a VSS bump every 50 um, which the analysis models as feed points on the M9
-straps under each bump.
+counter toggles every cycle. Its M6 straps are the block's supply pins. The top adds M5 straps (5.4 um pitch) and
+M6 straps (2.7 um) in its own areas, M7 straps (5.4 um) across the whole die that land on the partitions' M6 pins,
+and a mesh on M8 and M9. Each memory gets M5 straps of its own over its M4 supply pins, every 1.08 um over the small
+table memory. The straps of the strips and channels stop 0.54 um from a partition, half the rows' halo, so that the
+rail of the first row beside a partition gets its vias too. The block is fed from the chip's flip-chip bumps, a VDD
+and a VSS bump every 50 um, which the analysis models as five feed points 4 um apart along the M9 strap under each
+bump's pad.
 
 The specification allows a static drop of 3% per rail. Because the drops of the two levels add, the limit is split:
 1.0% inside a partition, fed at its M6 pins, and 2.0% at the top, from the bumps to those pins. For the SRAMs the

@@ -52,8 +52,8 @@ review of the later changes to integration, overrun and reset. Bench runs are na
        closed clock gates in mid-shift.
      - serious
      - Both are static controls, buffered to their loads, set by case analysis and never registered.
-     - ``make check-scan`` (``tb/vcor_scan_tb.sv``) through all 20 chains; passed on the placed netlists, not yet
-       run on the final ones
+     - ``make check-scan`` (``tb/vcor_scan_tb.sv``) through all 20 chains in ``shift`` conditions; passed on the
+       routed netlists of both levels (run f1)
    * - R8. A receiver strapped to 1-bit at a 5-frame spacing gave a magnitude fraction just above 1, the table index
        64 wrapped to 0, and all 31 of its baselines were corrected wrongly. Fully correlated inputs wrapped the grid
        row the same way.
@@ -96,7 +96,9 @@ review of the later changes to integration, overrun and reset. Bench runs are na
      - minor
      - The shortest reset is 8 cycles and the marker bit is reset at every stage. A reset drops the snapshot beats
        in flight.
-     - ``make check-four-state`` (Icarus, all-X start, 8-cycle reset, in CI), ``test=reset`` at the minimum length
+     - ``make check-four-state`` (Icarus, all-X start, 8-cycle reset, in CI and in ``make signoff``; its bad inputs,
+       a 2-cycle reset and a copy of the RTL without the snapshot valid bit's reset, fail), ``test=reset`` at the
+       minimum length
    * - R15. A plain 32-bit reciprocal lost 3% of precision at the longest spacing.
      - minor
      - The reciprocal is a 16-bit mantissa with a 6-bit shift.
@@ -110,8 +112,8 @@ review of the later changes to integration, overrun and reset. Bench runs are na
      - minor
      - ``scan_in`` 0.60 ns and ``scan_out`` 0.80 ns in ``func``, with the last flop of each chain at its pin, and
        5.0 ns both ways in ``shift``.
-     - ``make check-budgets`` in all four placed contexts; on the placed databases of the first placement it
-       found ``scan_in`` up to 102 ps over in ``func``, not yet rerun on routed views
+     - ``make check-budgets`` in all four contexts. On the first routed views (run f1) every pin held but
+       ``scan_in`` in ``func``, up to 81.7 ps over; the top's post-route ECO upsizes the drivers of those paths
    * - S1. The first reported integration after reset covers lengths set by the reset, not by a marker (with reset
        released at 0 and markers at 4,960 and 7,008, counter 0 covers 2,480 cycles and counter 247 covers 1,984),
        and no flag rule marked it.

@@ -156,8 +156,8 @@ Bumps and power
 
 The block has one supply, VDD with VSS. It is fed from the chip's flip-chip bumps, a VDD and a VSS bump every 50 um,
 about 6 x 4 = 24 of each over the outline. The block's own M8 and M9 mesh carries the supply from the bumps to its
-M7 straps, and the IR analysis models each bump as a feed point on the M9 strap beneath it, so the chip's bump map
-must keep that pitch over the block.
+M7 straps, and the IR analysis models each bump as five feed points along 16 um of the M9 strap beneath it, so the
+chip's bump map must keep that pitch over the block, with pads of at least that size.
 
 The specification allows a static drop of 3% per rail. It is split between the levels, 1.0% inside each partition
 and 2.0% at the top, because their drops add. The SRAM powers assumed for the analysis are:

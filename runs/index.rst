@@ -108,3 +108,33 @@ are placement estimates. Area is the standard-cell area without taps. A record o
      - 0
      - not routed
      - --
+   * - `t1 <t1_top_first_signoff.rst>`_
+     - 71f6bea
+     - vcor_top
+     - signoff FAIL (ir, slew, hold, levels)
+     - +53.7
+     - 0
+     - -0.5 (fast)
+     - 0
+     - 0
+     - 6,945
+   * - `f1 <f1_flat_routed.rst>`_
+     - 71f6bea
+     - both
+     - flat timing, pin budgets (routed)
+     - +54.3 (flat)
+     - 0
+     - -0.5 (fast)
+     - --
+     - --
+     - --
+   * - `s2 <s2_partition_signoff_again.rst>`_
+     - 71f6bea
+     - vcor_part
+     - SIGNOFF PASS
+     - +44.3
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 4,472
