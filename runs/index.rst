@@ -138,3 +138,33 @@ are placement estimates. Area is the standard-cell area without taps. A record o
      - 0
      - 0
      - 4,472
+   * - `r2 <r2_top_second_route.rst>`_
+     - c0afe6f
+     - vcor_top
+     - GDS (new grid, post-route ECO)
+     - +46.2
+     - 0
+     - -9.5
+     - 0
+     - 0 (router)
+     - 7,005
+   * - `t2 <t2_top_signoff.rst>`_
+     - dcddde2
+     - vcor_top
+     - signoff FAIL (ir, drc, slack, slew)
+     - +40.3
+     - 0
+     - -9.5
+     - 0
+     - 8 (M6.AUX.3)
+     - 7,005
+   * - `f2 <f2_flat_signoff.rst>`_
+     - dcddde2
+     - both
+     - flat timing, pin budgets (signoff's files)
+     - +45.9 (flat)
+     - 0
+     - -9.5
+     - --
+     - --
+     - --

@@ -7,31 +7,65 @@ each), and at the end of each integration sends every count through a Van Vleck 
 32 x 32 grid indexed by the raw correlation and the pair's mean threshold) together with each receiver's
 threshold-to-sigma ratio and sign count. The top level (`vcor_top`) holds the sample ingress and broadcast, the
 power counters, the normalization pipeline with its tables, the configuration link, the 64-bit result stream and
-the three stations of a 256-bit snapshot bus. The partition has SIGNOFF PASS; the top is not signed off yet.
+the three stations of a 256-bit snapshot bus. Both levels are routed to GDS and have full signoff reports. The
+partition has SIGNOFF PASS; the top fails four checks (hold at two scan endpoints, max slew, its share of the IR
+drop, and one M6 rule at eight places), listed in `signoff/pending`.
 
-![vcor_top layout, routed, not signed off](runs/layout.png)
+The RTL is frozen at commit ab21fce (see below).
+
+![vcor_top layout: four partitions in two columns, the east column with the normalization pipeline and its memories](runs/layout.png)
 
 ## Targets and results
 
 Figures name the commit and the run (see `runs/index.rst`) behind them. Slack is at the slow corner with 5% OCV and
-the SRAMs' 10% derate. Figures that rest on the SRAMs' typical-only views are estimates.
+the SRAMs' 10% derate, hold at the worst corner. Figures that rest on the SRAMs' typical-only views or on the
+SRAM powers as specified (power, IR drop, paths through the SRAMs) are estimates.
 
 | Target | Specification | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +44.3 ps, hold +1.9 ps over every mode and corner, DRC, LVS, IR 0.20% of its 1.0% share | 0dfb87a, s1 | met (paths through the SRAMs are estimates) |
-| Setup and hold at 1.0 GHz, top and flat | closed at SS and FF, extracted | top at global route: setup +1.3 ps (SS), hold +7.9 ps (FF), estimated wires; flat timing not yet run on routed views | c44c977, c1 | open |
-| Partition pin budgets in all four placed contexts | hold | placed: every pin holds but `scan_in`, up to 66 ps over its 0.60 ns | c44c977, p3 | open |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +44.3 ps, hold +1.9 ps over every mode and corner, DRC, LVS, IR 0.20% of its 1.0% share | 71f6bea, s2 | met |
+| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical, ir and drc (8 markers of one M6 rule); the other 25 checks pass, LVS, gate-level simulation, mutants and levels among them | dcddde2, t2 | open |
+| Setup and hold at 1.0 GHz, top | closed at SS and FF, extracted | setup +40.3 ps; hold -9.5 ps (SS) and -7.4 ps (FF) at 2 scan endpoints | dcddde2, t2 | open |
+| Setup and hold, flat across both levels | closed | setup +45.9 ps; hold -9.5 ps at the same 2 endpoints, none inside a partition | dcddde2, f2 | open |
+| Slew at the top | at most 0.32 ns | 48 pins over at SS, worst 0.486 ns | dcddde2, t2 | open |
+| Partition pin budgets in all four contexts | hold | every pin holds but `scan_in` (up to 81.2 ps over 0.60 ns) and u_part3's `rd_data[8]` (37.2 ps over 0.50 ns), in `func` | dcddde2, f2 | open |
+| Static IR drop | at most 3% (1.0% partition, 2.0% top) | partition 0.20%; top 2.28% (VDD) and 2.12% (VSS) with each partition at its own run's 23.6 mW | 71f6bea, s2; dcddde2, t2 | open at the top |
 | Partition starting utilization | 54% | 53.98% at floorplan (die 96.66 um square) | cee3fcb, p1 | met |
-| SLVT share, each level | at most 32% | partition 9.9% (routed), top 9.7% (placed) | 363b555, r1; fab6a5b, p2 | met so far |
-| Static IR drop | at most 3% (1.0% partition, 2.0% top) | partition 0.20% (signoff); top not measured yet | 0dfb87a, s1 | open at the top (estimate: SRAM powers as specified) |
-| Ingress to every counter | equal, at most 5 cycles | 5 and 5 (bench `test=latency`) | 03db1d6, b1 | met in RTL |
-| Snapshot bus | exactly 3 cycles | 3 (bench `test=latency`) | 03db1d6, b1 | met in RTL |
-| Readout after a marker, `res_ready` high | at most 1,200 cycles | 1,077 (bench `test=workload`) | 03db1d6, b1 | met in RTL |
-| Top outline | about 3:2, channels at most 12 um | 329.616 x 225.720 um (1.46), channels 10.0 and 11.9 um | cee3fcb, p1 | met at placement |
+| SLVT share, each level | at most 32% | partition 9.88%, top 8.29% (routed) | dcddde2, f2 | met |
+| Scan | every chain shifts | 20 chains, 26,276 flops, on signoff's netlists | dcddde2, f2 | met |
+| Ingress to every counter | equal, at most 5 cycles | 5 and 5 (bench `test=latency`, RTL and netlists) | dcddde2, t2 | met |
+| Snapshot bus | exactly 3 cycles | 3 (bench `test=latency`) | dcddde2, t2 | met |
+| Readout after a marker, `res_ready` high | at most 1,200 cycles | 1,077 (bench `test=workload`) | dcddde2, t2 | met |
+| Top outline | about 3:2, channels at most 12 um | 329.616 x 225.720 um (1.46), channels 10.0 and 11.9 um | dcddde2, f2 | met |
 | Partition size | about 25,000 cells | 31,167 cells after synthesis (`SHORT_W` 12) | cee3fcb, p1 | over plan |
-| Top's own logic | about 17,000 cells | 37,309 cells after synthesis | fab6a5b, p2 | over plan |
-| Mutants | 26 of 30 and 14 of 20 | pass at both levels | d219bca, m1 | met |
-| Coverage | 90% of lines and branches | top passes | 03db1d6 | met at the top |
+| Top's own logic | about 17,000 cells | 37,300 cells after synthesis | dcddde2, t2 | over plan |
+| Mutants | 26 of 30 and 14 of 20 | pass at both levels | dcddde2, t2; 71f6bea, s2 | met |
+| Coverage | 90% of lines and branches | top 100% and 99.5%; partition passes; in CI | dcddde2, t2 | met |
+
+Open, with what limits each (details in `runs/t2_top_signoff.rst` and `runs/r2_top_second_route.rst`):
+
+- Hold. The two scan paths held before the post-route ECO's second routing pass, which moved their wires.
+- Slew. The ECO's `repair_design` inserted BUFx2 cells that drive about 100 um each, because the new nets had no
+  wire estimate in that session; before the ECO there were 414 misses.
+- IR drop at the top. The partitions' 94 mW reach their M6 pins over M8 and M9 straps at a 25 um pitch. A scratch
+  copy of this layout with both at 12.5 um read 1.21% (VDD) and 1.40% (VSS); the grid has not been rebuilt with it.
+- DRC. The eight markers sit on one M6 strap under the grid banks, where the M5 straps stop at the banks' halo; they
+  came with the M6 pitch of 2.7 um.
+- `scan_in` budget. The top's test pins on the north edge are 110 to 200 um of wire from the partitions' test pins,
+  and u_part2's registers are clocked 47 ps before the top's reference register, which leaves 53 ps for 200 um.
+
+## RTL freeze
+
+The RTL is frozen at commit ab21fce, the last commit that changed `rtl/`. The full runs of this pass (t1, r2, t2,
+f1, f2) called for no RTL change: the only RTL-level finding, the six reserved result bits held at 0, is the
+interface document's own definition and is listed under `[[allow]]`. Later RTL changes need a reason from a
+report, a review or a failing test. The outline that the partition's 54% and the floorplan rules set, for the
+limits:
+
+| Level | Die width | Die height | Die area |
+|---|---|---|---|
+| `vcor_part` | 96.66 um | 96.66 um | 9,343 um2 |
+| `vcor_top` | 329.616 um | 225.720 um | 74,401 um2 |
 
 `SHORT_W` is 12, the value nearest the planned partition size (a Yosys map gave 26,156 cells at 12 and 30,527 at
 14). Both levels are larger than the plan and are neither padded nor cut: about one inverter per flop comes from the
@@ -51,18 +85,19 @@ make ci
 ```
 
 runs the reference model's tests, the proof of the spacing counter's saturation (`make formal`),
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-state simulation, the partition's
-flow through global placement with the floorplan checks, and `signoff run --early` on both levels. `.ci/run` calls it;
-it took about 11 minutes on 15 cores from a clean checkout (commit c44c977). The project's own layout checks
-(`make check-own`: flat timing, partition pin budgets, scan shift, outline and utilization targets) and each one's
-bad-input run (`make check-own-fail`) need the routed databases and run from `make signoff`.
+`signoff run --only lock,design,bench,coverage,mutants` at both levels (coverage at 90% of lines and branches
+among them), the four-state simulation, the partition's flow through global placement with the floorplan checks,
+and `signoff run --early` on both levels. `.ci/run` calls it; it took about 15 minutes on 15 cores from a clean
+checkout (commit 80ec6b1). The project's own layout checks (`make check-own`: flat timing, partition pin budgets,
+scan shift, outline and utilization targets) and each one's bad-input run (`make check-own-fail`) need the routed
+databases and run from `make signoff`.
 
 ## Building
 
 | Command | Result |
 |---|---|
 | `make part`, `make top` | both levels through detailed placement |
-| `make signoff` | every level from a clean checkout to GDS, then signoff and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, then signoff and the project's own checks (about 4 hours on 15 cores) |
 | `python3 model/tables.py --out tests/cases` | the Van Vleck grid and inverse-error-function table |
 
 ## Contents
