@@ -113,7 +113,8 @@ review of the later changes to integration, overrun and reset. Bench runs are na
      - ``scan_in`` 0.60 ns and ``scan_out`` 0.80 ns in ``func``, with the last flop of each chain at its pin, and
        5.0 ns both ways in ``shift``.
      - ``make check-budgets`` in all four contexts. On the first routed views (run f1) every pin held but
-       ``scan_in`` in ``func``, up to 81.7 ps over; the top's post-route ECO upsizes the drivers of those paths
+       ``scan_in`` in ``func``, up to 81.7 ps over. The top's post-route ECO upsizes the drivers of those paths;
+       after it (run f2) ``scan_in`` still misses by up to 81.2 ps, and is open
    * - S1. The first reported integration after reset covers lengths set by the reset, not by a marker (with reset
        released at 0 and markers at 4,960 and 7,008, counter 0 covers 2,480 cycles and counter 247 covers 1,984),
        and no flag rule marked it.
