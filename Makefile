@@ -148,11 +148,22 @@ $(BUILD_DIR)/5_route.inputs: $(BUILD_DIR)/5_grt.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
 	$(call openroad,$(ROUTE_SCRIPT),5_route)
 
+# 5s. For a level with ECO_ROUTE = 1: hold repair on the routed database by
+# swapping launching flops for a slower threshold flavour of the same
+# footprint, so no wire changes
+ROUTED_STAGE := $(if $(filter 1,$(ECO_ROUTE)),5_swap,5_route)
+export ROUTED_STAGE
+$(BUILD_DIR)/5_swap.odb: FLOW_CORNERS := $(POST_CTS_CORNERS)
+$(BUILD_DIR)/5_swap.inputs: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stamp,$< $(COMMON_TCL) $(LAYOUT_MK) flow/reports.tcl flow/hold_swap.tcl,$(POST_CTS_VALUES) $(SETUP_SLACK_MARGIN) $(CUT_RESISTANCE) $(RCX_RULES))
+$(BUILD_DIR)/5_swap.odb: $(BUILD_DIR)/5_swap.inputs
+	$(call openroad,flow/hold_swap.tcl,5_swap)
+
 # 6. Fill, final database, DEF, netlist and parasitics, then the final timing
 # of each mode as sign-off reads it
 FINAL_FILES := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef
 $(FINAL_FILES): FLOW_CORNERS := $(POST_CTS_CORNERS)
-$(BUILD_DIR)/6_final.inputs: $(BUILD_DIR)/5_route.odb FORCE
+$(BUILD_DIR)/6_final.inputs: $(BUILD_DIR)/$(ROUTED_STAGE).odb FORCE
 	$(call stamp,$< $(COMMON_TCL) $(LAYOUT_MK) flow/reports.tcl flow/final.tcl flow/final_report.tcl constraints/$(LEVEL).shift.sdc,$(POST_CTS_VALUES) $(FILL_CELLS) $(TAP_CELL) $(CUT_RESISTANCE) $(RCX_RULES))
 $(FINAL_FILES) &: $(BUILD_DIR)/6_final.inputs
 	$(call openroad,flow/final.tcl,6_final)

@@ -1,9 +1,10 @@
 # Fill, the final database, DEF and netlist, and the extracted parasitics.
 # The database and DEF are written before extraction, which drops the
-# router's patches.
+# router's patches. ROUTED_STAGE is 5_route, or 5_swap for a level with the
+# post-route ECO.
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage $build_dir/5_route.odb
+open_stage $build_dir/$::env(ROUTED_STAGE).odb
 set block [ord::get_db_block]
 
 # Figures of the routed cells, before fill

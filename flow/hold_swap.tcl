@@ -1,0 +1,99 @@
+# Hold repair on the routed database without new wires. The launching flop
+# of a path that misses hold is swapped for the slower threshold flavour of
+# the same cell (LVT to RVT, SLVT to LVT), which has the same footprint and
+# pins, while every setup path through it keeps the flow's margin.
+source flow/common.tcl
+source flow/reports.tcl
+set ::clock_tree_built 1
+open_stage $build_dir/5_route.odb
+set block [ord::get_db_block]
+
+set tech [ord::get_db_tech]
+foreach {layer ohms} $::env(CUT_RESISTANCE) {
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer ne "NULL"} {
+        $tech_layer setResistance $ohms
+    }
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build_dir/5_swap_before.spef
+foreach corner $::env(FLOW_CORNERS) {
+    read_spef -corner $corner $build_dir/5_swap_before.spef
+}
+set_propagated_clock [all_clocks]
+report_corner_slacks $report_dir/5_swap_slack_before.txt
+
+proc slower_flavour {master} {
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$from $master]} {
+            return [string range $master 0 end-[string length $from]]$to
+        }
+    }
+    return ""
+}
+
+proc worst_setup_through {inst} {
+    set paths [find_timing_paths -through [get_pins -of_objects $inst] -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+        return 1e9
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# Worst hold slack at an endpoint over every corner
+proc worst_hold_at {end} {
+    set worst 1e9
+    foreach name $::env(FLOW_CORNERS) {
+        set path [lindex [find_timing_paths -to $end -path_delay min -scenes $name] 0]
+        if {$path ne ""} {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
+# Candidates by name first: a swap makes the timer's path objects stale
+set candidates {}
+foreach name $::env(FLOW_CORNERS) {
+    foreach path [find_timing_paths -path_delay min -scenes $name -slack_max 0 -group_path_count 100] {
+        set start [get_property $path startpoint]
+        if {[get_property $start is_port]} continue
+        dict set candidates [get_full_name [get_cells -of_objects $start]] [get_full_name [get_property $path endpoint]]
+    }
+}
+
+set swapped {}
+dict for {inst_name end_name} $candidates {
+    set inst [get_cells $inst_name]
+    set end [get_pins $end_name]
+    set master [get_property $inst ref_name]
+    set slower [slower_flavour $master]
+    if {$slower eq ""} continue
+    set hold_before [worst_hold_at $end]
+    replace_cell $inst $slower
+    set hold_after [worst_hold_at $end]
+    set setup_after [worst_setup_through $inst]
+    if {$hold_after <= $hold_before || $setup_after < $::env(SETUP_SLACK_MARGIN)} {
+        replace_cell $inst $master
+        puts "kept $inst_name ($master): hold [format %.1f $hold_before] to [format %.1f $hold_after] ps, setup [format %.1f $setup_after] ps"
+        continue
+    }
+    lappend swapped $inst_name
+    puts "swapped $inst_name $master -> $slower: hold at $end_name [format %.1f $hold_before] to [format %.1f $hold_after] ps, setup through it [format %.1f $setup_after] ps"
+}
+puts "Hold swaps: [llength $swapped]"
+
+# Worst slacks after the swaps, by corner
+set out [open $report_dir/5_swap.txt w]
+foreach name $::env(FLOW_CORNERS) {
+    set setup [get_property [lindex [find_timing_paths -path_delay max -scenes $name] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -scenes $name] 0] slack]
+    puts $out [format "corner %s setup_ps %.1f hold_ps %.1f" $name $setup $hold]
+}
+puts $out "hold_swaps [llength $swapped]"
+foreach inst_name $swapped {
+    puts $out "swapped $inst_name"
+}
+close $out
+write_stage 5_swap
