@@ -157,7 +157,8 @@ $(BUILD_DIR)/5_swap.odb: FLOW_CORNERS := $(POST_CTS_CORNERS)
 $(BUILD_DIR)/5_swap.inputs: $(BUILD_DIR)/5_route.odb FORCE
 	$(call stamp,$< $(COMMON_TCL) $(LAYOUT_MK) flow/reports.tcl flow/hold_swap.tcl,$(POST_CTS_VALUES) $(SETUP_SLACK_MARGIN) $(CUT_RESISTANCE) $(RCX_RULES))
 $(BUILD_DIR)/5_swap.odb: $(BUILD_DIR)/5_swap.inputs
-	$(call openroad,flow/hold_swap.tcl,5_swap)
+	export SWAP_STEP=choose; $(call openroad,flow/hold_swap.tcl,5_swap_choose)
+	export SWAP_STEP=apply; $(call openroad,flow/hold_swap.tcl,5_swap)
 
 # 6. Fill, final database, DEF, netlist and parasitics, then the final timing
 # of each mode as sign-off reads it

@@ -1,12 +1,35 @@
 # Hold repair on the routed database without new wires. The launching flop
 # of a path that misses hold is swapped for the slower threshold flavour of
 # the same cell (LVT to RVT, SLVT to LVT), which has the same footprint and
-# pins, while every setup path through it keeps the flow's margin.
+# pins, while every setup path through it keeps the flow's margin. The swaps
+# are chosen on extracted wires (SWAP_STEP=choose) and made in a session of
+# their own (SWAP_STEP=apply), because extraction drops the router's patches
+# from the database.
 source flow/common.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
 open_stage $build_dir/5_route.odb
 set block [ord::get_db_block]
+
+if {$::env(SWAP_STEP) eq "apply"} {
+    set handle [open $build_dir/5_swap_list.txt]
+    set count 0
+    foreach line [split [read $handle] "\n"] {
+        if {[llength $line] != 2} continue
+        lassign $line inst_name master_name
+        set cell [get_cells $inst_name]
+        set master [[ord::get_db] findMaster $master_name]
+        if {[llength $cell] != 1 || $master eq "NULL"} {
+            error "cannot swap $inst_name to $master_name"
+        }
+        [sta::sta_to_db_inst $cell] swapMaster $master
+        incr count
+    }
+    close $handle
+    puts "Hold swaps applied: $count"
+    write_stage 5_swap
+    exit
+}
 
 set tech [ord::get_db_tech]
 foreach {layer ohms} $::env(CUT_RESISTANCE) {
@@ -64,6 +87,7 @@ foreach name $::env(FLOW_CORNERS) {
 }
 
 set swapped {}
+set swap_list {}
 dict for {inst_name end_name} $candidates {
     set inst [get_cells $inst_name]
     set end [get_pins $end_name]
@@ -80,6 +104,7 @@ dict for {inst_name end_name} $candidates {
         continue
     }
     lappend swapped $inst_name
+    lappend swap_list [list $inst_name $slower]
     puts "swapped $inst_name $master -> $slower: hold at $end_name [format %.1f $hold_before] to [format %.1f $hold_after] ps, setup through it [format %.1f $setup_after] ps"
 }
 puts "Hold swaps: [llength $swapped]"
@@ -96,4 +121,8 @@ foreach inst_name $swapped {
     puts $out "swapped $inst_name"
 }
 close $out
-write_stage 5_swap
+set out [open $build_dir/5_swap_list.txt w]
+foreach entry $swap_list {
+    puts $out $entry
+}
+close $out
