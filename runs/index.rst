@@ -168,3 +168,33 @@ are placement estimates. Area is the standard-cell area without taps. A record o
      - --
      - --
      - --
+   * - `r3 <r3_top_hold_swap.rst>`_
+     - bbf2df6
+     - vcor_top
+     - GDS (hold swap)
+     - +46.2
+     - 0
+     - +1.1 (fast)
+     - 0
+     - 0 (router)
+     - 7,005
+   * - `t4 <t4_top_signoff.rst>`_
+     - bbf2df6
+     - vcor_top
+     - signoff FAIL (ir, drc, slew)
+     - +40.3
+     - 0
+     - +1.1 (fast)
+     - 0
+     - 8 (M6.AUX.3)
+     - 7,005
+   * - `f3 <f3_flat_after_swap.rst>`_
+     - bbf2df6
+     - both
+     - flat timing PASS, pin budgets open
+     - +45.9 (flat)
+     - 0
+     - +0.4 (fast)
+     - --
+     - --
+     - --

@@ -8,8 +8,9 @@ each), and at the end of each integration sends every count through a Van Vleck 
 threshold-to-sigma ratio and sign count. The top level (`vcor_top`) holds the sample ingress and broadcast, the
 power counters, the normalization pipeline with its tables, the configuration link, the 64-bit result stream and
 the three stations of a 256-bit snapshot bus. Both levels are routed to GDS and have full signoff reports. The
-partition has SIGNOFF PASS; the top fails four checks (hold at two scan endpoints, max slew, its share of the IR
-drop, and one M6 rule at eight places), listed in `signoff/pending`.
+partition has SIGNOFF PASS; the top fails three checks (max slew, its share of the IR drop, and one M6 rule at
+eight places), listed in `signoff/pending`. Setup and hold close at every corner in both modes, at the top and
+flat across both levels.
 
 The RTL is frozen at commit ab21fce (see below).
 
@@ -24,12 +25,12 @@ SRAM powers as specified (power, IR drop, paths through the SRAMs) are estimates
 | Target | Specification | Measured | Commit, run | Status |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +44.3 ps, hold +1.9 ps over every mode and corner, DRC, LVS, IR 0.20% of its 1.0% share | 71f6bea, s2 | met |
-| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical, ir and drc (8 markers of one M6 rule); the other 25 checks pass, LVS, gate-level simulation, mutants and levels among them | dcddde2, t2 | open |
-| Setup and hold at 1.0 GHz, top | closed at SS and FF, extracted | setup +40.3 ps; hold -9.5 ps (SS) and -7.4 ps (FF) at 2 scan endpoints | dcddde2, t2 | open |
-| Setup and hold, flat across both levels | closed | setup +45.9 ps; hold -9.5 ps at the same 2 endpoints, none inside a partition | dcddde2, f2 | open |
-| Slew at the top | at most 0.32 ns | 48 pins over at SS, worst 0.486 ns | dcddde2, t2 | open |
-| Partition pin budgets in all four contexts | hold | every pin holds but `scan_in` (up to 81.2 ps over 0.60 ns) and u_part3's `rd_data[8]` (37.2 ps over 0.50 ns), in `func` | dcddde2, f2 | open |
-| Static IR drop | at most 3% (1.0% partition, 2.0% top) | partition 0.20%; top 2.28% (VDD) and 2.12% (VSS) with each partition at its own run's 23.6 mW | 71f6bea, s2; dcddde2, t2 | open at the top |
+| Top sign-off | SIGNOFF PASS | FAIL: electrical, ir and drc (8 markers of one M6 rule); the other checks pass, slack, LVS, gate-level simulation, mutants and levels among them | bbf2df6, t4 | open |
+| Setup and hold at 1.0 GHz, top | closed at SS and FF, extracted | setup +40.3 ps, hold +1.1 ps (FF), every mode and corner | bbf2df6, t4 | met (paths through the SRAMs are estimates) |
+| Setup and hold, flat across both levels | closed | setup +45.9 ps, hold +0.4 ps (FF), both modes, slow and fast | bbf2df6, f3 | met |
+| Slew at the top | at most 0.32 ns | 48 pins over at SS, worst 0.486 ns | bbf2df6, t4 | open |
+| Partition pin budgets in all four contexts | hold | every pin holds but `scan_in` (up to 81.2 ps over 0.60 ns) and u_part3's `rd_data[8]` (37.2 ps over 0.50 ns), in `func` | bbf2df6, f3 | open |
+| Static IR drop | at most 3% (1.0% partition, 2.0% top) | partition 0.20%; top 2.28% (VDD) and 2.12% (VSS) with each partition at its own run's 23.6 mW | 71f6bea, s2; bbf2df6, t4 | open at the top |
 | Partition starting utilization | 54% | 53.98% at floorplan (die 96.66 um square) | cee3fcb, p1 | met |
 | SLVT share, each level | at most 32% | partition 9.88%, top 8.29% (routed) | dcddde2, f2 | met |
 | Scan | every chain shifts | 20 chains, 26,276 flops, on signoff's netlists | dcddde2, f2 | met |
@@ -42,9 +43,9 @@ SRAM powers as specified (power, IR drop, paths through the SRAMs) are estimates
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels | dcddde2, t2; 71f6bea, s2 | met |
 | Coverage | 90% of lines and branches | top 100% and 99.5%; partition passes; in CI | dcddde2, t2 | met |
 
-Open, with what limits each (details in `runs/t2_top_signoff.rst` and `runs/r2_top_second_route.rst`):
+Open, with what limits each (details in `runs/t2_top_signoff.rst`, `runs/t4_top_signoff.rst` and
+`runs/r2_top_second_route.rst`):
 
-- Hold. The two scan paths held before the post-route ECO's second routing pass, which moved their wires.
 - Slew. The ECO's `repair_design` inserted BUFx2 cells that drive about 100 um each, because the new nets had no
   wire estimate in that session; before the ECO there were 414 misses.
 - IR drop at the top. The partitions' 94 mW reach their M6 pins over M8 and M9 straps at a 25 um pitch. A scratch
@@ -56,8 +57,8 @@ Open, with what limits each (details in `runs/t2_top_signoff.rst` and `runs/r2_t
 
 ## RTL freeze
 
-The RTL is frozen at commit ab21fce, the last commit that changed `rtl/`. The full runs of this pass (t1, r2, t2,
-f1, f2) called for no RTL change: the only RTL-level finding, the six reserved result bits held at 0, is the
+The RTL is frozen at commit ab21fce, the last commit that changed `rtl/`. The full runs of this pass (t1 to t4,
+r2, r3, f1 to f3) called for no RTL change: the only RTL-level finding, the six reserved result bits held at 0, is the
 interface document's own definition and is listed under `[[allow]]`. Later RTL changes need a reason from a
 report, a review or a failing test. The outline that the partition's 54% and the floorplan rules set, for the
 limits:
