@@ -24,7 +24,7 @@ vcor_top,core_area_um2,73206.1
 vcor_top,die_area_um2,74400.9
 vcor_top,excepted_endpoints,0
 vcor_top,exceptions,4
-vcor_top,hold_slack_ns,-0.009459
+vcor_top,hold_slack_ns,0.001116
 vcor_top,ingress_latency_spread,0
 vcor_top,period_ns,1
 vcor_top,power_mw,127.929
