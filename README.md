@@ -88,8 +88,8 @@ make ci
 runs the reference model's tests, the proof of the spacing counter's saturation (`make formal`),
 `signoff run --only lock,design,bench,coverage,mutants` at both levels (coverage at 90% of lines and branches
 among them), the four-state simulation, the partition's flow through global placement with the floorplan checks,
-and `signoff run --early` on both levels. `.ci/run` calls it; it took about 15 minutes on 15 cores from a clean
-checkout (commit 162d1a5). The project's own layout checks (`make check-own`: flat timing, partition pin budgets,
+and `signoff run --early` on both levels. `.ci/run` calls it; it took about 10 to 15 minutes on 15 cores from a clean
+checkout (commit c57bfd7). The project's own layout checks (`make check-own`: flat timing, partition pin budgets,
 scan shift, outline and utilization targets) and each one's bad-input run (`make check-own-fail`) need the routed
 databases and run from `make signoff`.
 
