@@ -37,7 +37,7 @@ export MAKE_TRACKS TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_R
 export SCAN_CHAINS PLACE_DENSITY PLACE_PAD_GLOBAL PLACE_PAD_DETAIL SETUP_SLACK_MARGIN LAYER_RC
 export CLOCK_WIRE_LAYER CTS_ROOT_BUF CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
 export CLOCK_PORT CTS_REGIONS CTS_TRIM_STEP CTS_LARGE_BUF CLOCK_SLEW_TARGET
-export MEMORY_MASTERS MEMORY_CLOCK_PIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT GRT_LAYER_ADJUSTMENTS
+export MEMORY_MASTERS MEMORY_CLOCK_PIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT GRT_LAYER_ADJUSTMENTS GRT_SLEW_MARGIN
 export DETAILED_ROUTE_ITERATIONS FILL_CELLS CUT_RESISTANCE RCX_RULES
 export $(filter TOP_%,$(.VARIABLES))
 
@@ -113,20 +113,28 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.inputs
 	$(call openroad,flow/detail_place.tcl,3_place)
 	python3 scripts/check_floorplan.py level $(LEVEL) --build $(BUILD_DIR)
 
-# Stages after the tree repair and report at every corner
+# Stages after the tree repair and report at every corner. The corner list is
+# private to each stage's own target, so that a prerequisite that make builds
+# on the way (and its input stamp) keeps the slow corner alone, whichever
+# target make was asked for.
 POST_CTS_STAGES := $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/5_grt.odb
-$(POST_CTS_STAGES): FLOW_CORNERS := $(POST_CTS_CORNERS)
+$(POST_CTS_STAGES): private FLOW_CORNERS := $(POST_CTS_CORNERS)
 POST_CTS_VALUES := $(OPENROAD_VALUES) $(POST_CTS_CORNERS) $(LEVEL_TYP_LIBS) $(LEVEL_FAST_LIBS)
 
-# 4. Clock tree, post-tree constraints, setup and hold repair
+# 4. Clock tree, post-tree constraints, setup and hold repair. A level may
+# balance its hardened blocks' clocks (flow/LEVEL/balance.tcl) and set the
+# scan order by clock leaf (SCAN_REORDER = 1, flow/scan_reorder.tcl).
+SCAN_REORDER ?= 0
+export SCAN_REORDER
+CTS_FILES := $(if $(wildcard flow/$(LEVEL)/balance.tcl),flow/$(LEVEL)/balance.tcl $(PART_CLOCK_REPORT)) $(if $(filter 1,$(SCAN_REORDER)),flow/scan_reorder.tcl)
 $(BUILD_DIR)/4_cts.inputs: $(BUILD_DIR)/3_place.odb FORCE
-	$(call stamp,$< $(COMMON_TCL) $(LAYOUT_MK) flow/reports.tcl flow/cts.tcl,$(POST_CTS_VALUES) $(CLOCK_WIRE_LAYER) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(MEMORY_MASTERS) $(CTS_REGIONS) $(CTS_TRIM_STEP) $(CTS_LARGE_BUF) $(CLOCK_SLEW_TARGET) $(HOLD_SLACK_MARGIN) $(HOLD_BUFFER_PERCENT) $(PLACE_PAD_DETAIL) $(SETUP_SLACK_MARGIN))
+	$(call stamp,$< $(COMMON_TCL) $(LAYOUT_MK) flow/reports.tcl flow/cts.tcl $(CTS_FILES),$(SCAN_REORDER) $(POST_CTS_VALUES) $(CLOCK_WIRE_LAYER) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(MEMORY_MASTERS) $(CTS_REGIONS) $(CTS_TRIM_STEP) $(CTS_LARGE_BUF) $(CLOCK_SLEW_TARGET) $(HOLD_SLACK_MARGIN) $(HOLD_BUFFER_PERCENT) $(PLACE_PAD_DETAIL) $(SETUP_SLACK_MARGIN))
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.inputs
 	$(call openroad,flow/cts.tcl,4_cts)
 
 # 5g. Global route, repair on the routed estimates
 $(BUILD_DIR)/5_grt.inputs: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call stamp,$< $(COMMON_TCL) $(LAYOUT_MK) flow/reports.tcl flow/global_route.tcl,$(POST_CTS_VALUES) $(GRT_LAYER_ADJUSTMENTS) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(HOLD_SLACK_MARGIN) $(HOLD_BUFFER_PERCENT) $(PLACE_PAD_DETAIL) $(SETUP_SLACK_MARGIN))
+	$(call stamp,$< $(COMMON_TCL) $(LAYOUT_MK) flow/reports.tcl flow/global_route.tcl,$(POST_CTS_VALUES) $(GRT_LAYER_ADJUSTMENTS) $(GRT_SLEW_MARGIN) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(HOLD_SLACK_MARGIN) $(HOLD_BUFFER_PERCENT) $(PLACE_PAD_DETAIL) $(SETUP_SLACK_MARGIN))
 $(BUILD_DIR)/5_grt.odb: $(BUILD_DIR)/5_grt.inputs
 	$(call openroad,flow/global_route.tcl,5_grt)
 
@@ -141,7 +149,7 @@ ECO_FILES := $(if $(filter 1,$(ECO_ROUTE)),$(space)flow/eco.tcl flow/budgets.tcl
 ECO_VALUES := $(if $(filter 1,$(ECO_ROUTE)),$(space)$(POST_CTS_VALUES) $(GRT_LAYER_ADJUSTMENTS) $(HOLD_SLACK_MARGIN) $(HOLD_BUFFER_PERCENT) $(SETUP_SLACK_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_BUDGET_MARGIN) $(CUT_RESISTANCE) $(RCX_RULES))
 export ECO_SLEW_MARGIN ECO_BUDGET_MARGIN PART_CLOCK_REPORT
 ifeq ($(ECO_ROUTE),1)
-$(BUILD_DIR)/5_route.odb: FLOW_CORNERS := $(POST_CTS_CORNERS)
+$(BUILD_DIR)/5_route.odb: private FLOW_CORNERS := $(POST_CTS_CORNERS)
 endif
 $(BUILD_DIR)/5_route.inputs: $(BUILD_DIR)/5_grt.odb FORCE
 	$(call stamp,$< $(COMMON_TCL) $(LAYOUT_MK) flow/detail_route.tcl$(ECO_FILES),$(OPENROAD_VALUES) $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER) $(DETAILED_ROUTE_ITERATIONS)$(ECO_VALUES))
@@ -153,7 +161,7 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs
 # footprint, so no wire changes
 ROUTED_STAGE := $(if $(filter 1,$(ECO_ROUTE)),5_swap,5_route)
 export ROUTED_STAGE
-$(BUILD_DIR)/5_swap.odb: FLOW_CORNERS := $(POST_CTS_CORNERS)
+$(BUILD_DIR)/5_swap.odb: private FLOW_CORNERS := $(POST_CTS_CORNERS)
 $(BUILD_DIR)/5_swap.inputs: $(BUILD_DIR)/5_route.odb FORCE
 	$(call stamp,$< $(COMMON_TCL) $(LAYOUT_MK) flow/reports.tcl flow/hold_swap.tcl,$(POST_CTS_VALUES) $(SETUP_SLACK_MARGIN) $(CUT_RESISTANCE) $(RCX_RULES))
 $(BUILD_DIR)/5_swap.odb: $(BUILD_DIR)/5_swap.inputs
@@ -163,7 +171,7 @@ $(BUILD_DIR)/5_swap.odb: $(BUILD_DIR)/5_swap.inputs
 # 6. Fill, final database, DEF, netlist and parasitics, then the final timing
 # of each mode as sign-off reads it
 FINAL_FILES := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef
-$(FINAL_FILES): FLOW_CORNERS := $(POST_CTS_CORNERS)
+$(FINAL_FILES): private FLOW_CORNERS := $(POST_CTS_CORNERS)
 $(BUILD_DIR)/6_final.inputs: $(BUILD_DIR)/$(ROUTED_STAGE).odb FORCE
 	$(call stamp,$< $(COMMON_TCL) $(LAYOUT_MK) flow/reports.tcl flow/final.tcl flow/final_report.tcl constraints/$(LEVEL).shift.sdc,$(POST_CTS_VALUES) $(FILL_CELLS) $(TAP_CELL) $(CUT_RESISTANCE) $(RCX_RULES))
 $(FINAL_FILES) &: $(BUILD_DIR)/6_final.inputs
@@ -279,3 +287,4 @@ tcl:
 
 # Continuous integration and the project's own checks
 include mk/ci.mk mk/checks.mk mk/formal.mk
+-include mk/handoff.mk

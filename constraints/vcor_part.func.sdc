@@ -34,18 +34,23 @@ set sample_ports [get_ports {smp_data[*] smp_frame rst_n}]
 set_input_delay {*}$outside -max 300 $sample_ports
 set_input_delay {*}$outside -min 0 $sample_ports
 
-# Readout: address in, registered data out
+# Readout: address in, registered data out. rd_data leaves the top 0.60 ns
+# (Valaam-COR implementation plan, "Budgets"): inside the partition the
+# registered data needs far less, and the top's bus to the readout's capture
+# register needs the room.
 set readout_inputs [get_ports {rd_en rd_addr[*]}]
 set_input_delay {*}$outside -max 500 $readout_inputs
 set_input_delay {*}$outside -min 0 $readout_inputs
-set_output_delay {*}$outside -max 500 [get_ports {rd_data[*]}]
+set_output_delay {*}$outside -max 600 [get_ports {rd_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {rd_data[*]}]
 
-# Test: chains reach top ports with no register between
+# Test: chains reach top ports with no register between. scan_in leaves the
+# top 0.75 ns for up to 200 um of wire from its north-edge port; the first
+# flop of each chain sits at its pin (same section of the plan).
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 500 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set_input_delay {*}$outside -max 600 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 750 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 800 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

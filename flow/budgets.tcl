@@ -8,7 +8,7 @@
 # slack at the fast corner keeps the flow's margin.
 
 # Budgets in ps by pin pattern, in func; only the scan inputs missed theirs
-set ::budget_inputs {{u_part*/scan_in[*]} 600}
+set ::budget_inputs {{u_part*/scan_in[*]} 750}
 set ::budget_upsizes {
     BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
     BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L

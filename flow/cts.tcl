@@ -7,7 +7,8 @@
 # blocks poorly. After the tree, the delay chain that the builder puts ahead
 # of the register tree to match the blocks' insertion delay is trimmed to the
 # other branches, and clock drivers whose sinks see too slow an edge are
-# upsized.
+# upsized. Then a level's own balance of its blocks' clocks and the scan
+# order by clock leaf, where the level asks for them.
 source flow/common.tcl
 source flow/reports.tcl
 open_stage $build_dir/3_place.odb
@@ -364,6 +365,18 @@ read_flow_constraints
 # Register tree against the other branches, then the clock edges
 trim_register_delay slow $report_dir/4_cts_trim.txt
 fix_clock_slew typical $::env(CLOCK_SLEW_TARGET) $report_dir/4_cts_slew.txt
+detailed_placement
+
+# A level with hardened blocks balances their clock pins against its own
+# registers at their ports (flow/LEVEL/balance.tcl), and a level may set the
+# scan order within each chain by clock leaf, with lock-up latches between
+# branches (SCAN_REORDER); hold is repaired after both
+if {[file exists flow/$level/balance.tcl]} {
+    source flow/$level/balance.tcl
+}
+if {$::env(SCAN_REORDER)} {
+    source flow/scan_reorder.tcl
+}
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree $report_dir/4_cts_clock_before_repair.txt

@@ -22,6 +22,17 @@ foreach {layer ohms} $::env(CUT_RESISTANCE) {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build_dir/5_route_before_eco.spef
+
+# The global routes stay in the session; the repairs mark the nets they touch.
+# Parasitics come from the global routes first, so that a net that a repair
+# creates is estimated on its global route (without this, the first ECO sized
+# new nets with no wire at all, EST-0027, and left BUFx2 cells driving 100 um),
+# and then from the extraction for every net that exists now.
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+estimate_parasitics -global_routing
 foreach corner $::env(FLOW_CORNERS) {
     read_spef -corner $corner $build_dir/5_route_before_eco.spef
 }
@@ -33,12 +44,6 @@ set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-
-# The global routes stay in the session; the repairs mark the nets they touch
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 
 # Slew and capacitance with a margin, since a repaired net's new wires are
 # estimated until they are routed; then hold with the flow's margin, the

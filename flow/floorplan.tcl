@@ -45,6 +45,10 @@ tapcell -distance $::env(TAP_DISTANCE) \
 # Power grid
 source $level_dir/pdn.tcl
 pdngen
+if {[file exists $level_dir/pdn_vias.tcl]} {
+    source $level_dir/pdn_vias.tcl
+    remove_partial_strap_vias M5 M6 $report_dir/2_floorplan_partial_vias.txt
+}
 if {[file exists $level_dir/feeds.tcl]} {
     source $level_dir/feeds.tcl
 }

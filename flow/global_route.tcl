@@ -23,8 +23,11 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 report_corner_slacks $report_dir/5_grt_slack_before_repair.txt
 
-# Slew, capacitance and fanout on the routed estimates
-repair_design
+# Slew, capacitance and fanout on the routed estimates, with a margin on the
+# limits so that the detailed route's longer wires leave few misses for the
+# post-route ECO
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_grt_electrical_before.rpt
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_design.rpt
@@ -43,6 +46,7 @@ check_antennas -report_file $report_dir/5_grt_antennas.rpt
 
 check_placement -verbose -report_file_name $report_dir/5_grt_placement.rpt
 estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_grt_electrical.rpt
 report_clock_tree $report_dir/5_grt_clock.txt
 report_corner_slacks $report_dir/5_grt_slack.txt
 report_placed_figures $report_dir/5_grt.txt

@@ -24,16 +24,23 @@ CTS_LARGE_BUF        := BUFx24_ASAP7_75t_L
 CLOCK_SLEW_TARGET    := 50
 
 # Repair after the tree, at the slow and fast corners (typical for reports).
-# The hold margin covers a block's hold being a few ps worse in place at the
-# top than alone; 15 ps took 3,093 hold buffers in the partition, most of
-# them on scan paths that met hold without the margin.
-HOLD_SLACK_MARGIN    := 8
+# The hold margin covers the flow's estimate against sign-off's extraction and
+# a block's hold being a few ps worse in place than alone: with 8 ps the
+# partition signed off at +1.9 ps (run s2), on a memory's address path, and
+# flat timing read +0.4 ps (run f3); 12 ps aims at 5 ps or more in both.
+HOLD_SLACK_MARGIN    := 12
 HOLD_BUFFER_PERCENT  := 20
 POST_CTS_CORNERS     := slow typical fast
 
 # Global route: the share of each layer's tracks kept from the global router,
 # higher on the lower layers, where the cells' pins crowd
 GRT_LAYER_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.25 M5 0.2 M6 0.15 M7 0.15
+
+# Slew and capacitance repair on the global routes with a margin (%) on the
+# limits: the routed top had 414 max-slew misses that repair at global route
+# had met on its estimates (run r2), most on long nets, where the detailed
+# route's wires came out longer and more resistive than the estimate
+GRT_SLEW_MARGIN := 20
 
 # Detailed route: the router's own end of iterations
 DETAILED_ROUTE_ITERATIONS := 64

@@ -1,5 +1,7 @@
 # Scan stitch by location, sourced after global placement. Each chain ends on
-# the flop nearest its scan_out pin, which is moved next to the pin. The other
+# the flop nearest its scan_out pin and starts on the flop nearest its scan_in
+# pin, each moved next to its pin, so that no chain has wire between a port
+# and its first or last flop (Valaam-COR implementation plan, "Budgets"). The other
 # flops split into one stripe a chain from west to east, and each chain snakes
 # through its stripe towards its pin. The RTL's tie on scan_out is removed.
 set block [ord::get_db_block]
@@ -15,6 +17,45 @@ proc center {inst} {
 proc pin_center {bterm} {
     set box [$bterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Move a flop inside the core next to a pin, against the core edge nearest it
+proc move_next_to_pin {inst bterm core} {
+    lassign [pin_center $bterm] pin_x pin_y
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set edges [list [list [expr {$pin_x - [$core xMin]}] west] [list [expr {[$core xMax] - $pin_x}] east] \
+        [list [expr {$pin_y - [$core yMin]}] south] [list [expr {[$core yMax] - $pin_y}] north]]
+    set edge [lindex [lsort -integer -index 0 $edges] 0 1]
+    set x [expr {$pin_x - $width / 2}]
+    set y [expr {$pin_y - $height / 2}]
+    switch $edge {
+        west {set x [$core xMin]}
+        east {set x [expr {[$core xMax] - $width}]}
+        south {set y [$core yMin]}
+        north {set y [expr {[$core yMax] - $height}]}
+    }
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+}
+
+# The flop nearest a pin among the candidates
+proc nearest_flop {bterm candidates taken} {
+    lassign [pin_center $bterm] pin_x pin_y
+    set nearest ""
+    set best 0
+    foreach inst $candidates {
+        if {$inst in $taken} continue
+        lassign [center $inst] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $inst
+            set best $distance
+        }
+    }
+    return $nearest
 }
 
 # Scan flops, west to east
@@ -40,26 +81,21 @@ set chains [lmap entry [lsort -integer -index 0 $chains] {lindex $entry 1}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Chain ends: the flop nearest each scan_out pin
+# Chain ends and starts: the flop nearest each scan_out pin, then the flop
+# nearest each scan_in pin
 set ends {}
 foreach chain $chains {
-    lassign [pin_center [$block findBTerm "scan_out\[$chain\]"]] pin_x pin_y
-    set nearest ""
-    set best 0
-    foreach inst $flops {
-        lassign [center $inst] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {($nearest eq "" || $distance < $best) && $inst ni [dict values $ends]} {
-            set nearest $inst
-            set best $distance
-        }
-    }
-    dict set ends $chain $nearest
+    dict set ends $chain [nearest_flop [$block findBTerm "scan_out\[$chain\]"] $flops [dict values $ends]]
 }
-set end_flops [dict values $ends]
+set starts {}
+foreach chain $chains {
+    dict set starts $chain [nearest_flop [$block findBTerm "scan_in\[$chain\]"] $flops \
+        [concat [dict values $ends] [dict values $starts]]]
+}
+set fixed_flops [concat [dict values $ends] [dict values $starts]]
 set remaining {}
 foreach inst $flops {
-    if {$inst ni $end_flops} {
+    if {$inst ni $fixed_flops} {
         lappend remaining $inst
     }
 }
@@ -77,6 +113,7 @@ foreach chain $chains {
     lassign [pin_center $scan_out] pin_x pin_y
     set pin_south [expr {$pin_y < ([$die yMin] + [$die yMax]) / 2}]
     set nearest [dict get $ends $chain]
+    set first [dict get $starts $chain]
 
     # Snake through bands, starting with the band farthest from the pin
     set keyed {}
@@ -88,14 +125,11 @@ foreach chain $chains {
         lappend keyed [list $band $along $inst]
     }
     set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-    set ordered [lmap entry $keyed {lindex $entry 2}]
-    lappend ordered $nearest
+    set ordered [concat [list $first] [lmap entry $keyed {lindex $entry 2}] [list $nearest]]
 
-    # Move the last flop next to its pin, inside the core
-    set master [$nearest getMaster]
-    set x [expr {$pin_x - [$master getWidth] / 2}]
-    set y [expr {$pin_south ? [$core yMin] : [$core yMax] - [$master getHeight]}]
-    $nearest setLocation $x $y
+    # Move the first and the last flop next to their pins, inside the core
+    move_next_to_pin $nearest $scan_out $core
+    move_next_to_pin $first $scan_in $core
 
     # Scan data: scan_in, then each QN into the next SI
     set previous [$scan_in getNet]

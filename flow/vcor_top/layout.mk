@@ -7,3 +7,12 @@ LEVEL_GDS := $(PART_DIR)/vcor_part.gds
 # partition columns get trees of their own (name x0 y0 x1 y1, um): the
 # builder's H-tree over the whole die clocked them up to 170 ps late
 CTS_REGIONS := west 0 0 14 226 south 14 0 218 10 north 14 215 218 226
+
+# Hold margin at the top: the paths into the partitions are timed against
+# their timing views, and flat timing read those 7.6 ps worse than the flow
+# (+0.4 ps on a sample path into u_part1 with an 8 ps margin, run f3)
+HOLD_SLACK_MARGIN := 15
+
+# Scan order by clock leaf after the tree, with lock-up latches between
+# branches (Valaam-COR implementation plan, "Clock, test and power")
+SCAN_REORDER := 1
