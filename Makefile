@@ -226,14 +226,17 @@ $(LEVEL_LEFS) $(LEVEL_SLOW_LIBS) $(LEVEL_TYP_LIBS) $(LEVEL_FAST_LIBS) $(LEVEL_GD
 	$(MAKE) views LEVEL=vcor_part
 endif
 
-# Pictures of the final layouts, rendered by KLayout in batch mode
-PICTURE_WIDTH := 800
+# Pictures of the final layouts, drawn by KLayout in batch mode from the final
+# GDS and DEF: cells, memories, the partitions' outlines and the ports, with the
+# power grid left out
 picture:
 	$(MAKE) gds LEVEL=vcor_part
 	$(MAKE) gds LEVEL=vcor_top
 	for level in vcor_part vcor_top; do \
+	  width=800; [ $$level = vcor_top ] && width=1200; \
 	  klayout -zz -r scripts/layout_picture.py -rd in_gds=build/$$level/6_final.gds -rd design=$$level \
-	    -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out_png=build/$$level/layout.png -rd width=$(PICTURE_WIDTH) \
+	    -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd in_def=build/$$level/6_final.def \
+	    -rd lefs="$(MACRO_LEFS)" -rd out_png=build/$$level/layout.png -rd width=$$width \
 	    || exit 1; \
 	done
 
