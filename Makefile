@@ -290,4 +290,4 @@ tcl:
 
 # Continuous integration and the project's own checks
 include mk/ci.mk mk/checks.mk mk/formal.mk
--include mk/handoff.mk
+include mk/handoff.mk

@@ -34,9 +34,14 @@ def stream(design, in_def, out_gds, tech_file, lefs, gds_files, allow_empty):
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+    # A cell that an earlier file has filled is skipped in a later one: a block's
+    # GDS holds its own copy of each kit cell that it uses, and the default
+    # (add to the existing cell) drew each of those shapes twice
+    read_options = pya.LoadLayoutOptions()
+    read_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
     for path in gds_files:
         print(f"[INFO] reading {path}")
-        layout.read(path)
+        layout.read(path, read_options)
 
     # The design's tree alone, without the other cells of the GDS files
     result = pya.Layout()
