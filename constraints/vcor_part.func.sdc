@@ -24,6 +24,13 @@ if {![info exists ::timing_view] || !$::timing_view} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
+# The outputs that leave for the top's far registers and ports carry the top's
+# wire: up to 200 um to the readout's capture register or a scan_out port,
+# about 20 fF. With 4 fF the port buffer was sized for no wire, and in place
+# the scan_out path kept 8.5 ps of the partition's 0.20 ns (run f3's views,
+# u_part2), against the 30 ps each side keeps (Valaam-COR implementation plan,
+# "Budgets").
+set_load 20 [get_ports {rd_data[*] scan_out[*]}]
 
 # Port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
