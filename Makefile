@@ -41,6 +41,8 @@ export MEMORY_MASTERS MEMORY_CLOCK_PIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT GRT
 export DETAILED_ROUTE_ITERATIONS FILL_CELLS CUT_RESISTANCE RCX_RULES
 export $(filter TOP_%,$(.VARIABLES))
 
+
+.PHONY: check-power-sources check-power-sources-fail
 .PHONY: synth floorplan scan gpl place cts grt route final gds views abstract picture signoff part top ci-flow check check-floorplan-test tcl FORCE
 .DELETE_ON_ERROR:
 
@@ -253,10 +255,18 @@ signoff:
 	@if [ "$(SKIP_SIGNOFF)" = 1 ]; then echo "sign-off skipped (SKIP_SIGNOFF=1)"; exit 0; fi; \
 	status=0; \
 	signoff run signoff/vcor_part.toml $(SIGNOFF_ARGS) --out build/signoff/vcor_part || status=1; \
+	python3 scripts/power_sources.py --check || status=1; \
 	signoff run signoff/vcor_top.toml $(SIGNOFF_ARGS) --out build/signoff/vcor_top || status=1; \
 	$(MAKE) check-own CHECK_SOURCE=signoff || status=1; \
 	$(MAKE) check-own-fail CHECK_SOURCE=signoff || status=1; \
 	exit $$status
+
+# The top's feed points in signoff/vcor_top.toml against the floorplan's, and
+# the same check on a moved point, which must fail
+check-power-sources:
+	python3 scripts/power_sources.py --check
+check-power-sources-fail:
+	! python3 scripts/power_sources.py --check --generated tests/cases/power_sources_moved.toml
 
 # CI: the partition through global placement, then the checks. It fails on a
 # constraint name that matches nothing, an unconstrained endpoint, an illegal

@@ -7,9 +7,12 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Scan shift off and clock gates under their enables. The flow reads this
 # file with free_test_controls set and leaves both controls free, so that it
-# repairs the shift paths too. They change only between modes, so the flow
-# checks their setup against the 10 ns shift period. The timing views keep
-# them free without that relaxation.
+# repairs the shift paths too. A change of scan_en or test_mode is timed at
+# the tenth functional cycle after it (10 ns, one shift period) and held at
+# its launching edge. The scan protocol changes them only with the clock
+# stopped, at least 10 ns before the next rising edge in test mode; the scan
+# bench's assertion fails on a closer edge (make fail-scan-control). The
+# timing views keep them free without that relaxation.
 if {![info exists ::free_test_controls] || !$::free_test_controls} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]

@@ -132,13 +132,34 @@ SRAM input has room for about five hold buffers next to its pins. The known long
   column) is about 100 um north and 250 um east of it, about 350 um in all. This wire is repeated on M4 to M7 and has
   one full cycle.
 
-Partition pins are timed against budgets that must hold in all four placed contexts. The sample and reset inputs get
-0.30 ns, because S2 sits next to the pins and only its clock-to-output and a short wire lie outside. The readout
-inputs and ``rd_data`` get 0.50 ns each, because the west partitions' buses cross the east partitions along the middle
-channel to the east column. A scan chain leaves a partition straight for a top port with no register between, so its
-budgets follow the top's: ``scan_in`` gets 0.60 ns (the top's 0.50 ns plus 0.10 ns of wire to the partition pin), and
-``scan_out`` gets 0.80 ns with the last flop of each chain at its pin, which leaves the top 0.30 ns from the partition
-pin to its ``scan_out`` port ahead of the 0.50 ns outside. In ``shift`` every partition pin has 5.0 ns both ways.
+Partition pins are timed against budgets that must hold in all four placed contexts. A budget is the top's side of
+the period at the pin, counted from the copy's mean clock arrival at its registers, and the partition has the rest.
+The sample and reset inputs get 0.30 ns, because S2 sits next to the pins and only its clock-to-output and a short
+wire lie outside. The readout inputs get 0.50 ns, because the west partitions' buses cross the east partitions along
+the middle channel to the east column, and ``rd_data`` gets 0.60 ns for the same buses. A scan chain leaves a
+partition straight for a top port with no register between, so its budgets follow the top's: ``scan_in`` gets
+0.75 ns, and ``scan_out`` gets 0.80 ns with the last flop of each chain at its pin, which leaves the top 0.30 ns from
+the partition pin to its ``scan_out`` port ahead of the 0.50 ns outside. In ``shift`` every partition pin has 5.0 ns
+both ways.
+
+The first full pass gave ``rd_data`` 0.50 ns and ``scan_in`` 0.60 ns (the top's 0.50 ns plus 0.10 ns of wire to the
+partition pin), and the routed views of both levels missed both on the top's side (runs f2 and f3). ``scan_in``
+arrived up to 681 ps after the copy's mean clock, because 0.50 ns of input delay at the north edge left 100 ps for up
+to 200 um of wire to the partitions' test pins, and u_part3's ``rd_data[8]`` took 537 ps of its 0.50 ns to the
+readout's capture register. The clocks were not yet balanced: u_part2's registers were clocked 47 ps early, which
+took that much from the setup budget of its inputs and the hold margin of its outputs. Inside the partition the
+registered ``rd_data`` and the first flop of each chain need less than they were given, so the new split moves that
+room to the top: ``rd_data`` leaves the partition 0.40 ns from its clock to the pin, and ``scan_in`` leaves it
+0.25 ns for the port buffer, the wire to the first flop, its setup, the 30 ps uncertainty and that flop's clock
+offset from the mean, so the first flop sits at its pin.
+
+Each side must keep at least 30 ps in every copy, corner and mode, measured on the routed views after the top's clock
+tree is balanced so that each copy's registers are clocked within 15 ps of the top's. The pin-budget check takes both
+sides from the flat timing of both levels, so each copy is measured in its own place. The west copies' readout buses are
+about 107 um longer than u_part3's, whose 537 ps was measured with unbalanced clocks, so they may need 570 to 650 ps. If
+any copy's bus needs more than 570 ps, the 0.60 ns less the top's 30 ps, each bus gets one register stage next to its
+partition's readout pins, which adds one cycle to the readout (1,077 of the 1,200 cycles so far), rather than a wider
+split.
 
 The top's port budgets come from the specification's limits: ``smp_*`` 0.45 ns in, ``snp_in_*`` 0.40 ns in,
 ``snp_out_*`` 0.40 ns out, ``cfg_*`` 0.35 ns both ways, ``res_*`` 0.50 ns both ways, and 0.50 ns for every other port.

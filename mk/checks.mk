@@ -1,12 +1,13 @@
 # Own checks of Valaam-COR that sign-off does not make, included from the Makefile.
 #
 #   check-flat        flat timing of both levels in OpenSTA, slow and fast, func and shift  (needs layout)
-#   check-budgets     partition pin budgets in all four copies, from the flat timing      (needs layout)
+#   check-budgets     both sides of each partition pin budget in all four copies, flat    (needs layout)
 #   check-four-state  four-state reset simulation of the RTL in Icarus                    (RTL only, for CI)
 #   check-scan        scan shift through every chain of both final netlists               (needs layout)
 #   check-targets     utilization, SLVT share, outline and channels                       (needs layout)
 #   check-own         all of the above, each run even when one fails
 #   check-own-fail    each check on a bad input: passes only if every one fails as expected
+#   fail-scan-control the scan bench with scan_en falling too close to a capture edge: passes only if it fails
 #
 # Each target exits non-zero on a miss and when it cannot run. CHECK_SOURCE picks the layout files:
 #   signoff  (default) what sign-off writes: OUT/layout/final.v, final.def and OUT/parasitics/SS.spef, FF.spef
@@ -127,7 +128,8 @@ expect_failure = mkdir -p $(FAIL_DIR) && ( $(3) ) > $(FAIL_DIR)/$(1).log 2>&1; s
 	  echo "FAIL $(1) did not fail as expected (status $$status); see $(FAIL_DIR)/$(1).log"; tail -5 $(FAIL_DIR)/$(1).log; exit 1; \
 	fi
 
-FAIL_CHECKS := fail-flat fail-budgets fail-four-state-reset fail-four-state-copy fail-scan-swap fail-scan-cut fail-targets
+FAIL_CHECKS := fail-flat fail-budgets fail-four-state-reset fail-four-state-copy fail-scan-swap fail-scan-cut \
+               fail-scan-control fail-targets
 .PHONY: $(FAIL_CHECKS)
 
 fail-flat: check-layout-files
@@ -135,9 +137,17 @@ fail-flat: check-layout-files
 	  $(FLAT_RUN) --out $(FAIL_DIR)/flat --corners slow --modes func --extra-sdc tests/cases/flat_tight_clock.sdc && \
 	  python3 scripts/flat_timing.py judge --out $(FAIL_DIR)/flat --corners slow --modes func)
 
+# Each bad table misses on one side of one pin only, by the margin alone: u_part1's smp_data[17] on the top's side,
+# u_part2's rd_data[5] on the partition's side; any other failure line means the table or the check is wrong
 fail-budgets:
-	@$(call expect_failure,budgets,FAIL pin budget func slow u_part1 smp: input smp_data\[17\],\
+	@$(call expect_failure,budgets_top,FAIL pin budget func slow u_part1 smp top side: input smp_data\[17\],\
 	  python3 scripts/pin_budgets.py tests/cases/pin_budgets_late.tsv --modes func --corners slow)
+	@$(call expect_failure,budgets_partition,FAIL pin budget func slow u_part2 rd_data partition side: output rd_data\[5\],\
+	  python3 scripts/pin_budgets.py tests/cases/pin_budgets_inside.tsv --modes func --corners slow)
+	@for case in budgets_top budgets_partition; do \
+	  lines=$$(grep -c '^FAIL pin budget ' $(FAIL_DIR)/$$case.log); \
+	  [ "$$lines" -eq 1 ] || { echo "FAIL $$case: $$lines failure lines, expected 1; see $(FAIL_DIR)/$$case.log"; exit 1; }; \
+	done
 
 # A reset of 2 cycles leaves control outputs unknown
 fail-four-state-reset:
@@ -161,6 +171,15 @@ fail-scan-cut: check-layout-files
 	@$(call expect_failure,scan_cut,scan_out\[2\] is x,\
 	  python3 scripts/scan_shift.py --level vcor_part --netlist $(CHECK_PART_NETLIST) \
 	    --chains build/vcor_part/scan_chains.txt --out $(FAIL_DIR)/scan_cut --cut 2:600 --timeout $(CHECK_TIMEOUT))
+
+# scan_en falls 6 ns before the last capture edges, against the 10 functional cycles of the SDC's multicycle. The
+# harness is built by a normal run, which must pass, and its bench is then run again with the short setup.
+fail-scan-control: check-layout-files
+	@$(call expect_failure,scan_control,ERROR [0-9.]+ ns: capture edge 6\.0 ns after a change of scan_en or test_mode,\
+	  python3 scripts/scan_shift.py --level vcor_part --netlist $(CHECK_PART_NETLIST) \
+	    --chains build/vcor_part/scan_chains.txt --out $(FAIL_DIR)/scan_control --timeout $(CHECK_TIMEOUT) && \
+	  timeout $(CHECK_TIMEOUT) vvp -n $(FAIL_DIR)/scan_control/scan.vvp +chains=$(FAIL_DIR)/scan_control/chains.txt \
+	    +capture_setup_ns=6 | awk '{ print } /^SCAN PASS/ { passed = 1 } END { exit !passed }')
 
 fail-targets:
 	@$(call expect_failure,targets,FAIL vertical channel 16,\

@@ -1,39 +1,74 @@
 #!/usr/bin/env python3
 """Partition pin budgets of Valaam-COR in all four placed copies, from the flat timing.
 
-Reads the pin tables that scripts/flat_timing.tcl writes (MODE_CORNER.pins.tsv). For every input pin of every copy,
-the latest data arrival at the pin, less the mean clock arrival at that copy's registers, must be within the
-partition's input budget. For every output pin, the time from the pin to the top's capturing register (or output
-port), with its setup and uncertainty and counted from the copy's mean clock arrival, must fit in the output budget.
-The budgets are those of the implementation plan's "Budgets" section and the partition's SDC:
+Reads the pin tables that scripts/flat_timing.tcl writes (MODE_CORNER.pins.tsv), in which both levels' netlists are
+linked and each copy carries its own parasitics, so every copy is timed in its own context. A budget splits the
+period at a partition pin between the top and the partition, both counted from the copy's mean clock arrival at its
+registers. The budgets are those of the implementation plan's "Budgets" section and the partition's SDC, and are the
+top's side:
 
-    func:  smp_* and rst_n in 300 ps, rd_en and rd_addr in 500 ps, scan_in in 600 ps,
-           rd_data out 500 ps, scan_out out 800 ps
-    shift: every port 5000 ps
+    func:  smp_* and rst_n in 300 ps, rd_en and rd_addr in 500 ps, scan_in in 750 ps,
+           rd_data out 600 ps, scan_out out 800 ps
+    shift: every pin 5000 ps both ways
 
-The arrival is taken at the input's first load inside the copy (its port buffer) and the required time at the
-output's driver inside the copy, so both include the short wire inside the partition. scan_en and test_mode are held
-by case analysis in both modes and clk is the clock; they have no budget here. Prints the worst pin of each mode,
-corner, copy and pin group with its margin, and fails on any miss, on a missing or unreadable table, on a missing pin,
-and on a budgeted pin that has no timing. Lines that begin with # are comments.
+Both sides of every budgeted pin are judged, and each must leave at least MARGIN_PS:
+
+    top side, input:        latest arrival at the pin, less the copy's mean clock arrival, within the budget
+    top side, output:       time from the pin to the top's capturing register (or output port), with its setup and
+                            uncertainty, counted from the copy's mean clock arrival, within the budget
+    partition side, input:  time from the pin to the copy's first register, with its setup and uncertainty and
+                            counted from the copy's mean clock arrival, within the period less the budget
+    partition side, output: time from the copy's mean clock arrival to the pin, within the period less the budget
+
+The table gives, at the input's first load inside the copy (its port buffer) and at the output's driver inside the
+copy, the latest arrival and the earliest required time. Both sides are split at that point, so the short wire
+inside the partition counts on the top's side, the delay of the partition's port buffer (which grows with the slew
+and load that the top's wire gives it) on the partition's, and the two sides add up to the period less the flat
+slack:
+
+    input:   top = arrival - mean             partition = period + mean - required
+    output:  top = period + mean - required   partition = arrival - mean
+
+A capturing register clocked before the copy's mean therefore counts against the partition's side of an input, and a
+launching register clocked after it against the partition's side of an output. scan_en and test_mode are held by
+case analysis in both modes and clk is the clock; they have no budget here. Prints the worst pin of each mode,
+corner, copy, pin group and side with its margin and a line for each pin and side that keeps less than MARGIN_PS,
+and fails on any such pin, on a missing or unreadable table or row, on a pin missing or repeated, on a period other
+than the mode's, and on a budgeted pin that lacks the timing of either side. Lines that begin with # are comments.
 """
 
 import argparse
-import re
 import sys
 from pathlib import Path
 
 COPIES = ["u_part0", "u_part1", "u_part2", "u_part3"]
 HEADER = ["mode", "corner", "copy", "pin", "direction", "state", "arrival_ps", "required_ps", "mean_ps", "period_ps"]
+SIDES = ["top", "partition"]
 
-# Pin groups: (name, direction, pattern, expected count, budget in ps by mode)
+# Each side of every budgeted pin keeps at least this much in every copy, corner and mode, measured on the routed
+# views after the clock balance (Valaam-COR implementation plan, "Budgets"). Each level is closed against its own side
+# alone and sees the other only as a model: the copies are clocked only to within 15 ps of the top's registers, and
+# the top's budget repair estimates a copy's mean clock, an estimate that read up to 24 ps off the flat timing. The
+# margin keeps both errors from turning a split that holds on paper into a miss.
+MARGIN_PS = 30.0
+
+# The period of each mode (ps); a table with another period was timed against other constraints
+PERIODS = {"func": 1000.0, "shift": 10000.0}
+
+
+def bus(name, width):
+    return [f"{name}[{bit}]" for bit in range(width)]
+
+
+# Pin groups: (name, direction, every pin of the group, the top's side of the budget in ps by mode). The
+# partition's side is the period less the budget.
 GROUPS = [
-    ("smp", "input", r"smp_data\[\d+\]|smp_frame", 97, {"func": 300, "shift": 5000}),
-    ("rst_n", "input", r"rst_n", 1, {"func": 300, "shift": 5000}),
-    ("rd_in", "input", r"rd_en|rd_addr\[\d+\]", 9, {"func": 500, "shift": 5000}),
-    ("scan_in", "input", r"scan_in\[\d+\]", 4, {"func": 600, "shift": 5000}),
-    ("rd_data", "output", r"rd_data\[\d+\]", 32, {"func": 500, "shift": 5000}),
-    ("scan_out", "output", r"scan_out\[\d+\]", 4, {"func": 800, "shift": 5000}),
+    ("smp", "input", bus("smp_data", 96) + ["smp_frame"], {"func": 300, "shift": 5000}),
+    ("rst_n", "input", ["rst_n"], {"func": 300, "shift": 5000}),
+    ("rd_in", "input", ["rd_en"] + bus("rd_addr", 8), {"func": 500, "shift": 5000}),
+    ("scan_in", "input", bus("scan_in", 4), {"func": 750, "shift": 5000}),
+    ("rd_data", "output", bus("rd_data", 32), {"func": 600, "shift": 5000}),
+    ("scan_out", "output", bus("scan_out", 4), {"func": 800, "shift": 5000}),
 ]
 UNBUDGETED = {"clk": "clock", "scan_en": "constant", "test_mode": "constant"}
 
@@ -44,7 +79,7 @@ class CannotRun(Exception):
 
 def group_of(pin):
     for group in GROUPS:
-        if re.fullmatch(group[2], pin):
+        if pin in group[2]:
             return group
     return None
 
@@ -60,7 +95,7 @@ def read_table(path):
     rows = []
     for line in lines[1:]:
         fields = line.split("\t")
-        if len(fields) != len(HEADER):
+        if len(fields) != len(HEADER) or any(field == "" for field in fields):
             raise CannotRun(f"{path}: cannot read {line!r}")
         row = dict(zip(HEADER, fields))
         try:
@@ -74,73 +109,99 @@ def read_table(path):
     return rows
 
 
+def side_values(row, direction, budget):
+    """{side: (ps used or None, ps allowed, what is missing)} of one timed pin."""
+    period, mean, arrival, required = row["period_ps"], row["mean_ps"], row["arrival_ps"], row["required_ps"]
+    allowed = {"top": float(budget), "partition": period - budget}
+    if direction == "input":
+        used = {"top": None if arrival is None else arrival - mean,
+                "partition": None if required is None else period + mean - required}
+        missing = {"top": "arrival", "partition": "required time"}
+    else:
+        used = {"top": None if required is None else period + mean - required,
+                "partition": None if arrival is None else arrival - mean}
+        missing = {"top": "required time", "partition": "arrival"}
+    return {side: (used[side], allowed[side], missing[side]) for side in SIDES}
+
+
 def check(rows, modes, corners):
-    """Worst value of each mode, corner, copy and group; failures and notes."""
+    """Worst pin of each mode, corner, copy, group and side; failures."""
     failures = []
     results = []
     seen = {}
+    pins_seen = set()
+    sessions = set()
     for row in rows:
-        key = (row["mode"], row["corner"], row["copy"])
         if row["mode"] not in modes or row["corner"] not in corners:
             continue
+        sessions.add((row["mode"], row["corner"]))
+        where = f"{row['mode']} {row['corner']}"
         if row["copy"] not in COPIES:
-            failures.append(f"{row['mode']} {row['corner']}: unknown copy {row['copy']}")
+            failures.append(f"{where}: unknown copy {row['copy']}")
             continue
         pin = row["pin"]
+        key = (row["mode"], row["corner"], row["copy"], pin)
+        if key in pins_seen:
+            failures.append(f"{where} {row['copy']}: {pin} is in the tables more than once")
+            continue
+        pins_seen.add(key)
+        if row["period_ps"] != PERIODS[row["mode"]]:
+            failures.append(f"{where} {row['copy']}: {pin} was timed at a period of {row['period_ps']:.0f} ps, "
+                            f"not the {PERIODS[row['mode']]:.0f} ps of {row['mode']}")
+            continue
         if pin in UNBUDGETED:
             continue
         group = group_of(pin)
         if group is None:
-            failures.append(f"{row['mode']} {row['corner']} {row['copy']}: pin {pin} belongs to no budget group")
+            failures.append(f"{where} {row['copy']}: pin {pin} belongs to no budget group")
             continue
-        name, direction, _, _, budgets = group
+        name, direction = group[0], group[1]
         if row["direction"] != direction:
-            failures.append(f"{row['mode']} {row['corner']} {row['copy']}: {pin} is an {row['direction']}, "
-                            f"expected an {direction}")
+            failures.append(f"{where} {row['copy']}: {pin} is an {row['direction']}, expected an {direction}")
             continue
-        seen.setdefault(key + (name,), []).append(row)
+        seen.setdefault((row["mode"], row["corner"], row["copy"], name), []).append(row)
 
     for mode in modes:
         for corner in corners:
+            if (mode, corner) not in sessions:
+                failures.append(f"{mode} {corner}: no rows in the tables")
+                continue
             for copy in COPIES:
-                for name, direction, _, count, budgets in GROUPS:
+                for name, direction, members, budgets in GROUPS:
                     pins = seen.get((mode, corner, copy, name), [])
                     label = f"{mode} {corner} {copy} {name}"
-                    if len(pins) != count:
-                        failures.append(f"{label}: {len(pins)} pins in the table, expected {count}")
-                        continue
+                    found = {row["pin"] for row in pins}
+                    for pin in members:
+                        if pin not in found:
+                            failures.append(f"{label}: {pin} has no row in the tables")
                     budget = budgets[mode]
-                    worst = None
+                    worst = {}
                     for row in pins:
                         if row["state"] != "timed":
                             failures.append(f"{label}: {row['pin']} is {row['state']}, so its budget cannot be judged")
                             continue
-                        if direction == "input":
-                            if row["arrival_ps"] is None:
-                                failures.append(f"{label}: {row['pin']} has no arrival")
+                        for side, (used, allowed, missing) in side_values(row, direction, budget).items():
+                            if used is None:
+                                failures.append(f"{label} {side} side: {row['pin']} has no {missing}, so its "
+                                                f"{side} side cannot be judged")
                                 continue
-                            value = row["arrival_ps"] - row["mean_ps"]
-                        else:
-                            if row["required_ps"] is None:
-                                failures.append(f"{label}: {row['pin']} has no required time")
-                                continue
-                            value = row["period_ps"] + row["mean_ps"] - row["required_ps"]
-                        if worst is None or value > worst[0]:
-                            worst = (value, row["pin"])
-                    if worst is None:
-                        continue
-                    margin = budget - worst[0]
-                    results.append((mode, corner, copy, name, direction, worst[0], worst[1], budget, margin))
-                    if margin < 0:
-                        failures.append(f"{label}: {direction} {worst[1]} takes {worst[0]:.1f} ps of its "
-                                        f"{budget} ps budget, {-margin:.1f} ps over")
+                            margin = allowed - used
+                            if margin < MARGIN_PS:
+                                failures.append(f"{label} {side} side: {direction} {row['pin']} takes {used:.1f} ps "
+                                                f"of {allowed:.0f} ps and leaves {margin:.1f} ps, less than "
+                                                f"{MARGIN_PS:.0f} ps")
+                            if side not in worst or margin < worst[side][2]:
+                                worst[side] = (used, allowed, margin, row["pin"])
+                    for side in SIDES:
+                        if side in worst:
+                            results.append((mode, corner, copy, name, side, direction) + worst[side])
     return results, failures
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("tables", nargs="+", help="MODE_CORNER.pins.tsv files")
-    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=sorted(PERIODS))
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     args = parser.parse_args()
 
@@ -153,16 +214,20 @@ def main():
         print(f"FAIL pin budgets cannot run: {problem}")
         return 2
 
-    print(f"{'mode':5} {'corner':6} {'copy':7} {'group':8} {'dir':6} {'worst_ps':>9} {'budget_ps':>9} "
+    print(f"{'mode':5} {'corner':6} {'copy':7} {'group':8} {'side':9} {'dir':6} {'used_ps':>9} {'allowed_ps':>10} "
           f"{'margin_ps':>9}  pin")
-    for mode, corner, copy, name, direction, worst, pin, budget, margin in results:
-        print(f"{mode:5} {corner:6} {copy:7} {name:8} {direction:6} {worst:9.1f} {budget:9d} {margin:9.1f}  {pin}")
+    for mode, corner, copy, name, side, direction, used, allowed, margin, pin in results:
+        flag = "" if margin >= MARGIN_PS else "  <"
+        print(f"{mode:5} {corner:6} {copy:7} {name:8} {side:9} {direction:6} {used:9.1f} {allowed:10.0f} "
+              f"{margin:9.1f}  {pin}{flag}")
     for failure in failures:
         print(f"FAIL pin budget {failure}")
     if failures:
+        print(f"FAIL pin budgets: {len(failures)} {'failure' if len(failures) == 1 else 'failures'}; each side "
+              f"must keep at least {MARGIN_PS:.0f} ps")
         return 1
-    print(f"PASS pin budgets: {len(results)} groups of four copies within budget in {', '.join(args.modes)} "
-          f"at {', '.join(args.corners)}")
+    print(f"PASS pin budgets: both sides of {len(results) // len(SIDES)} groups of four copies keep at least "
+          f"{MARGIN_PS:.0f} ps in {', '.join(args.modes)} at {', '.join(args.corners)}")
     return 0
 
 

@@ -2,12 +2,15 @@
 // Scan shift check of a Valaam-COR netlist for Icarus Verilog.
 //
 // vcor_scan_harness, which scripts/scan_shift.py writes for one level, holds the netlist with its functional inputs
-// at 0 and brings out the QN of every chain flop in chain order. The bench holds scan_en and test_mode at 1 and
-// shifts a random pattern into every chain at 100 MHz. Each flop of an ASAP7 chain is an SDFH, which has only QN, so
-// the data inverts at every stage: after edge t, flop j of a chain (from 1 at scan_in) holds the bit that entered at
-// edge t - j + 1, inverted when j is odd, and scan_out is the last flop's QN. Once a chain is full, every scan_out
-// bit must match, and after the last edge every flop must hold its bit. Nothing may be X or Z.
-// Plusargs: +chains=FILE, one line "port length offset" for each chain (offset into the harness's flop vector).
+// at 0 and brings out the QN of every chain flop in chain order. The bench enters test mode, takes two capture edges,
+// then holds scan_en and test_mode at 1 and shifts a random pattern into every chain at 100 MHz, and ends with two
+// more capture edges. Each flop of an ASAP7 chain is an SDFH, which has only QN, so the data inverts at every stage:
+// after shift edge t, flop j of a chain (from 1 at scan_in) holds the bit that entered at edge t - j + 1, inverted
+// when j is odd, and scan_out is the last flop's QN. Once a chain is full, every scan_out bit must match, and after the
+// last shift edge every flop must hold its bit. Nothing may be X or Z.
+// Plusargs: +chains=FILE, one line "port length offset" for each chain (offset into the harness's flop vector);
+// +capture_setup_ns=N, the time from the fall of scan_en to the first of the last capture edges (20 unless given,
+// at least 4).
 module vcor_scan_tb;
 
     // Width of the harness's flop vector, set when compiling
@@ -16,6 +19,12 @@ module vcor_scan_tb;
     localparam int PORTS = 20;
     localparam int EXTRA_CYCLES = 64;
     localparam int SHOWN_ERRORS = 20;
+    localparam int CAPTURE_EDGES = 2;
+
+    // Functional period and the multicycle that the functional SDC gives scan_en and test_mode
+    localparam realtime FUNCTIONAL_PERIOD = 1.0;
+    localparam int CONTROL_CYCLES = 10;
+    localparam realtime CONTROL_SETTLE = CONTROL_CYCLES * FUNCTIONAL_PERIOD;
 
     logic             clk;
     logic             scan_en;
@@ -33,11 +42,52 @@ module vcor_scan_tb;
         .flop_qn   (flop_qn)
     );
 
-    // 100 MHz shift clock
-    initial begin
+    // 100 MHz clock, stopped low while a test control changes
+    initial
         clk = 1'b0;
-        forever #5 clk = ~clk;
+
+    // One 10 ns cycle: the rising edge 4 ns after the call, the falling edge 5 ns later, and the return 1 ns after
+    // that, so that the checks and the next inputs come after every cell has settled
+    task automatic pulse();
+        #4;
+        clk = 1'b1;
+        #5;
+        clk = 1'b0;
+        #1;
+    endtask
+
+    // Test controls against the edges
+    // The functional SDC times a change of scan_en or test_mode only at the 10th functional cycle after it (setup
+    // multicycle 10, hold 9), so every rising edge in test mode must find both controls unchanged for the last 10 ns.
+    // A capture edge is a rising edge with test_mode high and scan_en low. The first shift edge after scan_en rises is
+    // held to the same rule, because the shift constraints fix scan_en at 1 and do not time its rise either. A change
+    // just after an edge is allowed, since the hold check stays at the launching edge.
+    realtime control_changed = 0.0;
+    int      capture_edges = 0;
+    int      shift_edges = 0;
+
+    always @(scan_en or test_mode)
+        control_changed = $realtime;
+
+    always @(posedge clk) begin
+        if ((^{scan_en, test_mode}) === 1'bx)
+            error($sformatf("%0.1f ns: scan_en %b, test_mode %b at a clock edge", $realtime, scan_en, test_mode));
+        else if (test_mode && $realtime - control_changed < CONTROL_SETTLE)
+            error($sformatf("%0.1f ns: %s edge %0.1f ns after a change of scan_en or test_mode, at least %0.1f ns needed",
+                            $realtime, scan_en ? "shift" : "capture", $realtime - control_changed, CONTROL_SETTLE));
+        if (test_mode === 1'b1 && scan_en === 1'b0)
+            capture_edges++;
+        if (test_mode === 1'b1 && scan_en === 1'b1)
+            shift_edges++;
     end
+
+    // The controls change with the clock low and it stays low, so that the next edge comes `setup` later
+    task automatic set_controls(logic scan_enable, logic test, realtime setup);
+        scan_en = scan_enable;
+        test_mode = test;
+        if (setup > 4.0)
+            #(setup - 4.0);
+    endtask
 
     int    chains;
     int    chain_port[PORTS];
@@ -48,6 +98,7 @@ module vcor_scan_tb;
     int    errors;
     int    checked_bits;
     string chain_file;
+    real   capture_setup_ns;
 
     // Bit entering each port at each edge, from edge 1, at port * (cycles + 1) + edge
     bit    pattern[];
@@ -109,16 +160,20 @@ module vcor_scan_tb;
             for (int t = 1; t <= cycles; t++)
                 pattern[p * (cycles + 1) + t] = $urandom_range(0, 1);
 
-        // Shift conditions throughout; unused scan inputs stay at 0
-        scan_en = 1'b1;
-        test_mode = 1'b1;
+        if (!$value$plusargs("capture_setup_ns=%f", capture_setup_ns))
+            capture_setup_ns = 2.0 * CONTROL_SETTLE;
+
+        // Test mode and capture edges, then shift conditions; unused scan inputs stay at 0
         scan_in = '0;
+        set_controls(1'b0, 1'b1, 2.0 * CONTROL_SETTLE);
+        repeat (CAPTURE_EDGES)
+            pulse();
+        set_controls(1'b1, 1'b1, 2.0 * CONTROL_SETTLE);
 
         for (int t = 1; t <= cycles; t++) begin
             for (int p = 0; p < PORTS; p++)
                 scan_in[p] = port_used[p] ? pattern[p * (cycles + 1) + t] : 1'b0;
-            @(posedge clk);
-            @(negedge clk);
+            pulse();
 
             // Port check once the chain is full
             for (int c = 0; c < chains; c++) begin
@@ -142,9 +197,18 @@ module vcor_scan_tb;
                 checked_bits++;
             end
 
+        // Capture edges after the shift, then test mode left
+        set_controls(1'b0, 1'b1, capture_setup_ns);
+        repeat (CAPTURE_EDGES)
+            pulse();
+        set_controls(1'b0, 1'b0, 2.0 * CONTROL_SETTLE);
+        if (capture_edges != 2 * CAPTURE_EDGES || shift_edges != cycles)
+            error($sformatf("%0d capture and %0d shift edges, expected %0d and %0d", capture_edges, shift_edges,
+                            2 * CAPTURE_EDGES, cycles));
+
         if (errors == 0)
-            $display("SCAN PASS: %0d chains, %0d flops, %0d cycles, %0d bits checked", chains, FLOPS, cycles,
-                     checked_bits);
+            $display("SCAN PASS: %0d chains, %0d flops, %0d cycles, %0d bits checked, %0d capture edges", chains,
+                     FLOPS, cycles, checked_bits, capture_edges);
         else
             $display("SCAN FAIL: %0d errors in %0d bits checked", errors, checked_bits);
         $finish;

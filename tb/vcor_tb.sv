@@ -1229,6 +1229,11 @@ module vcor_tb;
         cyc++;
     end
 
+    // Functional runs only: scan_en and test_mode stay low, so no edge of these runs is a capture or shift edge
+    always @(posedge clk)
+        if (scan_en !== 1'b0 || test_mode !== 1'b0)
+            fail($sformatf("scan_en %b and test_mode %b in a functional run", scan_en, test_mode));
+
     // ------------------------------------------------------------------------------------------------------------
     // Test program helpers
 
@@ -1399,6 +1404,7 @@ module vcor_tb;
         longint m;
         longint probe;
         int     offset_found[5];
+        int     resolved;
         int     hits;
         int     low;
         int     high;
@@ -1442,6 +1448,7 @@ module vcor_tb;
         end
         low = 99;
         high = -99;
+        resolved = 0;
         for (int destination = 0; destination < 5; destination++) begin
             hits = 0;
             offset_found[destination] = 99;
@@ -1454,6 +1461,7 @@ module vcor_tb;
                 fail($sformatf("alignment of destination %0d: %0d offsets explain the beats", destination, hits));
                 continue;
             end
+            resolved++;
             $display("%s: data-to-marker offset %0d",
                      destination < PARTITIONS ? $sformatf("partition %0d", destination) : "power counters",
                      offset_found[destination]);
@@ -1462,12 +1470,16 @@ module vcor_tb;
             if (offset_found[destination] > high)
                 high = offset_found[destination];
         end
-        if (high >= low) begin
+        // The figures stand only when every destination was measured, and anything but 5 fails the run.
+        if (resolved == 5) begin
             $display("FIGURE ingress_latency_min %0d", 5 + low);
             $display("FIGURE ingress_latency_max %0d", 5 + high);
+            if (low != 0 || high != 0)
+                fail($sformatf("ingress latency from %0d to %0d cycles, expected 5 at every destination", 5 + low,
+                               5 + high));
+        end else begin
+            fail($sformatf("ingress latency measured at %0d of the 5 destinations", resolved));
         end
-        if (low != 0 || high != 0)
-            fail("sample data and marker do not reach every destination together");
 
         // one snapshot beat alone, with the random traffic around it switched off
         snapshot_probe_data = {8{32'h5a0f_c3e1}} ^ {8{rnd()}};
@@ -1779,7 +1791,7 @@ module vcor_tb;
     // register and table writes against readouts, malformed packets and the clear of each sticky bit
     task automatic test_tables();
         int     spacing;
-        longint m[16];
+        longint m[20];
         int     recip;
         int     word;
         spacing = 2500;
@@ -1795,9 +1807,9 @@ module vcor_tb;
         recip = reciprocal_word(spacing, 1'b0);
         start_run(recip);
         m[1] = cyc + 100;
-        for (int i = 2; i < 16; i++)
+        for (int i = 2; i < 20; i++)
             m[i] = m[i - 1] + ((i >= 7) ? 2600 : spacing);
-        for (int i = 1; i < 16; i++)
+        for (int i = 1; i < 20; i++)
             add_marker(m[i]);
 
         // RECIP written in mid-readout takes effect at the next integration
@@ -1887,10 +1899,103 @@ module vcor_tb;
         wait_sent(m[14] - 2 * LINK_CYCLES);
         wait_done(14, m[15] - 100);
         send_clear(4);
-        run_until(m[15] + 10);
+        wait_sent(m[15] - 2 * LINK_CYCLES);
+
+        // one grid point rewritten alone in each bank, at an address that the next readout reads in all four banks
+        for (int bank = 0; bank < 4; bank++) begin
+            wait_done(15 + bank, m[16 + bank] - 200);
+            rewrite_grid_point(15 + bank, bank);
+            wait_sent(m[16 + bank] - 2 * LINK_CYCLES);
+        end
+        run_until(m[19] + 10);
         finish_readouts(cyc + 2 * READOUT_LIMIT);
+        for (int bank = 0; bank < 4; bank++)
+            expect_cell_read(16 + bank, rewrite_row[bank], rewrite_column[bank]);
         expect_first_reported();
     endtask
+
+    // Grid cell (cr, ct) of count i in record s, as the reference interpolates it
+    function automatic void cell_of(int s, int i, output int cr, output int ct);
+        longint magnitude;
+        int     tm;
+        magnitude = (rec_count[s][i] < 0) ? -longint'(rec_count[s][i]) : longint'(rec_count[s][i]);
+        cr = int'((scale(magnitude, rec_mantissa[s], rec_shift[s]) * 31) >>> 16);
+        tm = (rec_ratio[s][count_a[i]] + rec_ratio[s][count_b[i]]) >>> 1;
+        ct = tm >>> 8;
+        if (ct > 30)
+            ct = 30;
+    endfunction
+
+    function automatic int record_of(int number);
+        for (int s = 0; s < RECORDS; s++)
+            if (rec_number[s] == number && rec_predicted[s])
+                return s;
+        return -1;
+    endfunction
+
+    // Cell (cr, ct) with both even reads its four points at one address, {cr[4:1], ct[4:1]}, one in each bank. The
+    // point of one bank in the cell that integration `number` used most is rewritten alone, so the next readout reads
+    // the new word beside the three unchanged words at the same address of the other banks.
+    int rewrite_row[4];
+    int rewrite_column[4];
+
+    function automatic void rewrite_grid_point(int number, int bank);
+        int uses[16][16];
+        int s;
+        int cr;
+        int ct;
+        int best;
+        int point;
+        s = record_of(number);
+        if (s < 0) begin
+            fail($sformatf("bench: integration %0d has no record for the grid rewrite", number));
+            return;
+        end
+        for (int r = 0; r < 16; r++)
+            for (int t = 0; t < 16; t++)
+                uses[r][t] = 0;
+        for (int i = 0; i < COUNTS; i++) begin
+            cell_of(s, i, cr, ct);
+            if (cr % 2 == 0 && ct % 2 == 0)
+                uses[cr / 2][ct / 2]++;
+        end
+        best = 0;
+        rewrite_row[bank] = -1;
+        rewrite_column[bank] = -1;
+        for (int r = 0; r < 16; r++)
+            for (int t = 0; t < 16; t++)
+                if (uses[r][t] > best) begin
+                    best = uses[r][t];
+                    rewrite_row[bank] = 2 * r;
+                    rewrite_column[bank] = 2 * t;
+                end
+        if (best == 0) begin
+            fail($sformatf("bench: integration %0d used no cell with an even row and column", number));
+            return;
+        end
+        point = 32 * (rewrite_row[bank] + bank / 2) + rewrite_column[bank] + bank % 2;
+        file_grid[point] = (file_grid[point] >= 32'h2000) ? file_grid[point] - 32'h0a5a : file_grid[point] + 32'h0a5a;
+        send(header(OP_GRID, 1, point));
+        send(file_grid[point]);
+    endfunction
+
+    function automatic void expect_cell_read(int number, int row, int column);
+        int s;
+        int cr;
+        int ct;
+        int reads;
+        s = record_of(number);
+        reads = 0;
+        if (s >= 0)
+            for (int i = 0; i < COUNTS; i++) begin
+                cell_of(s, i, cr, ct);
+                if (cr == row && ct == column)
+                    reads++;
+            end
+        if (reads == 0)
+            fail($sformatf("bench: integration %0d never read grid cell (%0d, %0d) after its rewrite", number, row,
+                           column));
+    endfunction
 
     // 1-bit receivers at several spacings, identical and opposite pairs
     task automatic test_saturate();
