@@ -68,6 +68,16 @@ are placement estimates. Area is the standard-cell area without taps. A record o
      - --
      - --
      - --
+   * - `m2 <m2_mutants.rst>`_
+     - 9fae482
+     - vcor_top
+     - mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - `r1 <r1_partition_routed.rst>`_
      - 363b555
      - vcor_part
