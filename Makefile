@@ -91,8 +91,10 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.inputs | $(SYNTH_LIB_FILES)
 	python3 scripts/check_floorplan.py cells $(BUILD_DIR)/reports/synth_stat.txt
 
 # 2. Floorplan: outline, macros, pins, taps, grid
+# (the level's scripts but its clock balance, which only the tree stage reads)
+FLOORPLAN_TCL := $(filter-out flow/$(LEVEL)/balance.tcl,$(wildcard flow/$(LEVEL)/*.tcl))
 $(BUILD_DIR)/2_floorplan.inputs: $(BUILD_DIR)/1_synth.v $(LEVEL_LEFS) FORCE
-	$(call stamp,$< $(COMMON_TCL) flow/floorplan.tcl $(wildcard flow/$(LEVEL)/*.tcl) $(LEVEL_LEFS),$(OPENROAD_VALUES) $(CORE_UTILIZATION) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_ROW_HALO_X) $(MACRO_ROW_HALO_Y) $(TAP_CELL) $(TAP_DISTANCE) $(MAX_ROUTING_LAYER))
+	$(call stamp,$< $(COMMON_TCL) flow/floorplan.tcl $(FLOORPLAN_TCL) $(LEVEL_LEFS),$(OPENROAD_VALUES) $(CORE_UTILIZATION) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_ROW_HALO_X) $(MACRO_ROW_HALO_Y) $(TAP_CELL) $(TAP_DISTANCE) $(MAX_ROUTING_LAYER))
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.inputs
 	$(call openroad,flow/floorplan.tcl,2_floorplan)
 

@@ -3,18 +3,18 @@ vcor_part,bench_ingress_latency_max,5
 vcor_part,bench_ingress_latency_min,5
 vcor_part,bench_readout_cycles,1077
 vcor_part,bench_snapshot_cycles,3
-vcor_part,cell_area_um2,4472.44
+vcor_part,cell_area_um2,4480.39
 vcor_part,core_area_um2,8526.68
 vcor_part,die_area_um2,9343.16
 vcor_part,excepted_endpoints,0
 vcor_part,exceptions,4
-vcor_part,hold_slack_ns,0.001865
+vcor_part,hold_slack_ns,0.009297
 vcor_part,period_ns,1
-vcor_part,power_mw,23.5555
-vcor_part,setup_slack_ns,0.0443
+vcor_part,power_mw,23.6471
+vcor_part,setup_slack_ns,0.036714
 vcor_part,synth_cells,31167
 vcor_part,timed_endpoints,18228
-vcor_part,wire_length_um,127171
+vcor_part,wire_length_um,125631
 vcor_top,bench_ingress_latency_max,5
 vcor_top,bench_ingress_latency_min,5
 vcor_top,bench_readout_cycles,1077

@@ -7,14 +7,19 @@
 # wrote its timing views (PART_CLOCK_REPORT). Balanced at the slow corner,
 # where the budgets are set, and reported at every loaded corner.
 #
-# A copy that is late moves its clock pin up the tree, to the deepest net on
-# its path from the root at which it is no longer late; a copy that is early
-# gets buffers on its clock pin, one at a time, while it stays early by more
-# than half the window. Hold is repaired after this, in the tree stage.
+# Each copy's clock pin may hang on its own net or on any net above it on its
+# path from the root (a tap one level up is earlier by a whole tree stage,
+# 30 to 40 ps), with no, one or two buffers beside the pin of the kinds in
+# balance_buffers (each 12 to 35 ps, by kind and load). The search measures
+# each tap alone, then one buffer of each kind on each tap that is early, then
+# a second buffer behind the best single one, and keeps the place nearest to
+# the reference; a first version that moved a late copy up the tree until it
+# was early and then added one buffer left two copies 22 ps late (run r4's
+# first tree). Hold is repaired after this, in the tree stage.
 set balance_window 15.0
 set balance_corner slow
-set balance_buffer BUFx4_ASAP7_75t_L
-set balance_limit 12
+set balance_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set balance_levels 4
 
 # The partition's own mean register latency at a corner (ps)
 proc balance_partition_latency {report corner} {
@@ -132,6 +137,24 @@ proc balance_move {iterm net} {
     estimate_parasitics -placement
 }
 
+# Take off the buffer that drives a clock pin: the pin goes back to the
+# buffer's input net
+proc balance_remove {iterm} {
+    set net [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    set input "NULL"
+    foreach pin [$driver getITerms] {
+        if {[$pin isInputSignal]} {
+            set input [$pin getNet]
+        }
+    }
+    $iterm disconnect
+    $iterm connect $input
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    estimate_parasitics -placement
+}
+
 set balance_file $report_dir/4_cts_balance.txt
 set out [open $balance_file w]
 estimate_parasitics -placement
@@ -144,33 +167,72 @@ foreach copy [block_instances vcor_part] {
     set name [$copy getName]
     set iterm [$copy findITerm $::env(CLOCK_PORT)]
     set before [balance_offset $copy $reference $balance_corner]
-    set offset $before
-    set action "kept"
-
-    # Late: the deepest net up the tree at which the copy is no longer late
-    if {$offset > $balance_window / 2} {
-        set start [$iterm getNet]
-        foreach net [lrange [balance_nets_up $iterm] 1 end] {
+    set nets [lrange [balance_nets_up $iterm] 0 [expr {$balance_levels - 1}]]
+    # Best place: {|offset| offset net buffers}
+    set best [list [expr {abs($before)}] $before [lindex $nets 0] {}]
+    set tried 0
+    foreach net $nets {
+        if {[lindex $best 0] <= $balance_window / 4} break
+        if {$net ne [$iterm getNet]} {
             balance_move $iterm $net
-            set offset [balance_offset $copy $reference $balance_corner]
-            set action "moved to [$net getName]"
-            if {$offset <= $balance_window / 2} break
         }
-    }
-
-    # Early: buffers on the clock pin
-    set added 0
-    while {$offset < -$balance_window / 2 && $added < $balance_limit} {
-        balance_insert $iterm $balance_buffer balance_${name}_$added
-        estimate_parasitics -placement
-        incr added
         set offset [balance_offset $copy $reference $balance_corner]
+        incr tried
+        if {abs($offset) < [lindex $best 0]} {
+            set best [list [expr {abs($offset)}] $offset $net {}]
+        }
+        if {$offset >= -$balance_window / 4} continue
+        # Early on this tap: one buffer of each kind, then a second behind the
+        # kind that left the copy nearest below the reference
+        set below ""
+        foreach master $::balance_buffers {
+            balance_insert $iterm $master balance_${name}_try
+            estimate_parasitics -placement
+            set one [balance_offset $copy $reference $balance_corner]
+            incr tried
+            if {abs($one) < [lindex $best 0]} {
+                set best [list [expr {abs($one)}] $one $net [list $master]]
+            }
+            if {$one < 0 && ($below eq "" || $one > [lindex $below 1])} {
+                set below [list $master $one]
+            }
+            balance_remove $iterm
+        }
+        if {$below ne "" && [lindex $below 1] < -$balance_window / 4} {
+            balance_insert $iterm [lindex $below 0] balance_${name}_try
+            foreach master $::balance_buffers {
+                balance_insert $iterm $master balance_${name}_try2
+                estimate_parasitics -placement
+                set two [balance_offset $copy $reference $balance_corner]
+                incr tried
+                if {abs($two) < [lindex $best 0]} {
+                    set best [list [expr {abs($two)}] $two $net [list [lindex $below 0] $master]]
+                }
+                balance_remove $iterm
+            }
+            balance_remove $iterm
+        }
+        # A tap further up is earlier still
+        if {$offset < -$balance_window * 6} break
     }
-    if {$added} {
-        set action "$added buffers"
+    # The best place found
+    lassign $best - - net buffers
+    if {[$iterm getNet] ne $net} {
+        balance_move $iterm $net
     }
-    puts $out [format "copy %s corner %s offset_before_ps %.1f offset_after_ps %.1f %s" \
-        $name $balance_corner $before $offset $action]
+    set index 0
+    foreach master $buffers {
+        balance_insert $iterm $master balance_${name}_$index
+        incr index
+    }
+    estimate_parasitics -placement
+    set offset [balance_offset $copy $reference $balance_corner]
+    set action [expr {$net eq [lindex $nets 0] ? "on its own net" : "moved to [$net getName]"}]
+    if {[llength $buffers]} {
+        append action ", buffers [join $buffers { }]"
+    }
+    puts $out [format "copy %s corner %s offset_before_ps %.1f offset_after_ps %.1f places_tried %d %s" \
+        $name $balance_corner $before $offset $tried $action]
 }
 
 # Every loaded corner, after the balance
