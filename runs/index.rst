@@ -208,3 +208,13 @@ are placement estimates. Area is the standard-cell area without taps. A record o
      - --
      - --
      - --
+   * - `s3 <s3_partition_closure.rst>`_
+     - 1163e15, a08b516
+     - vcor_part
+     - signoff PASS
+     - +36.7
+     - 0
+     - +9.3 (fast)
+     - 0
+     - 0
+     - 4,480
