@@ -291,10 +291,15 @@ check:
 	python3 scripts/check_floorplan.py level $(LEVEL) --build $(BUILD_DIR) --def $(CHECK_DEF) --stitched
 
 # The floorplan check must fail on a deliberately bad partition floorplan and
-# pass on the real one
+# pass on the real one, and fail on a chain file with one flop left out of
+# chain 0 (made from the real one)
 check-floorplan-test:
 	! python3 scripts/check_floorplan.py level vcor_part --def tests/cases/vcor_part_bad_floorplan.def --build $(BUILD_DIR)
 	python3 scripts/check_floorplan.py level vcor_part --def $(CHECK_DEF) --build $(BUILD_DIR)
+	awk '$$1 == "chain" && $$2 == 0 {$$3 = $$3 - 1; $$4 = ""} {print}' $(BUILD_DIR)/scan_chains.txt > $(BUILD_DIR)/bad_scan_chains.txt
+	python3 scripts/check_floorplan.py level vcor_part --def $(CHECK_DEF) --build $(BUILD_DIR) --stitched \
+	  --chains $(BUILD_DIR)/bad_scan_chains.txt > $(BUILD_DIR)/bad_scan_chains.log; test $$? -eq 1
+	grep -q "MISS  every scan flop in exactly one chain" $(BUILD_DIR)/bad_scan_chains.log
 
 # An own script in the flow's environment, for inspection: make tcl SCRIPT=FILE
 tcl:

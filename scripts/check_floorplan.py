@@ -249,6 +249,69 @@ def check_top(result, layout, settings, build):
     check_halos(result, layout, boxes, float(settings["MACRO_ROW_HALO_X"]), float(settings["MACRO_ROW_HALO_Y"]))
 
 
+# A chain's first and last flop sit next to their pins (Valaam-COR implementation plan, "Budgets"): within this
+# distance (um, Manhattan, flop origin to pin) once placed
+CHAIN_END_DISTANCE_UM = 10.0
+
+
+def read_chain_file(path):
+    """Chains of a chain file written by flow/scan_stitch.tcl: {index: [flop, ...]}; a bad line is an error."""
+    chains = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if (words[0] != "chain" or len(words) < 4 or not words[1].isdigit() or not words[2].isdigit()
+                or int(words[2]) != len(words) - 3 or int(words[1]) in chains):
+            raise ValueError(f"{path}:{number} cannot be read")
+        chains[int(words[1])] = [name.replace("\\", "") for name in words[3:]]
+    return chains
+
+
+def check_chain_members(result, layout, build, expected, chain_file):
+    """Members and port pairs of the chains as fixed at placement: every scan flop of the layout in exactly one
+    chain, chains 0 to N-1 each between its own scan_in and scan_out pin, the first and last flop at their pins.
+    After the tree the order within a chain may change (flow/scan_reorder.tcl keeps the placement-time file as
+    scan_chains_placed.txt); members and pins may not."""
+    if chain_file:
+        path = Path(chain_file)
+    else:
+        path = build / "scan_chains_placed.txt"
+        if not path.exists():
+            path = build / "scan_chains.txt"
+    if not path.exists():
+        result.check(False, "scan chain file", f"{path} is missing")
+        return
+    try:
+        chains = read_chain_file(path)
+    except ValueError as error:
+        result.check(False, "scan chain file", str(error))
+        return
+    result.check(sorted(chains) == list(range(expected)), f"chains 0 to {expected - 1} listed", str(sorted(chains)))
+    flops = {name for name, (master, *_rest) in layout.components.items() if master.startswith("SDFH")}
+    listed = [name for members in chains.values() for name in members]
+    repeated = sorted({name for name in listed if listed.count(name) > 1}) if len(listed) != len(set(listed)) else []
+    missing = sorted(flops - set(listed))
+    unknown = sorted(set(listed) - flops)
+    result.check(not repeated and not missing and not unknown and flops,
+                 f"every scan flop in exactly one chain ({len(flops)} flops)",
+                 f"{len(missing)} in no chain (first {missing[:1]}), {len(unknown)} not scan flops of the layout "
+                 f"(first {unknown[:1]}), {len(repeated)} in two chains")
+    far = []
+    for index, members in sorted(chains.items()):
+        for port, flop in ((f"scan_in[{index}]", members[0]), (f"scan_out[{index}]", members[-1])):
+            pin = layout.pins.get(port)
+            place = layout.components.get(flop)
+            if pin is None or place is None:
+                far.append(f"{port} or {flop} not in the layout")
+                continue
+            distance = abs(place[1] - pin["x"]) + abs(place[2] - pin["y"])
+            if distance > CHAIN_END_DISTANCE_UM:
+                far.append(f"{flop} {distance:.1f} um from {port}")
+    result.check(not far, f"each chain's first and last flop within {CHAIN_END_DISTANCE_UM:.0f} um of its scan_in and "
+                 f"scan_out pin ({path.name})", "; ".join(far[:3]))
+
+
 def check_level(arguments):
     level = arguments.level
     build = Path(arguments.build or f"build/{level}")
@@ -286,6 +349,7 @@ def check_level(arguments):
         found = int(chains["scan_chains"][0]) if "scan_chains" in chains else 0
         listed = len(re.findall(r"^chain ", (build / "scan_chains.txt").read_text(), re.M)) if (build / "scan_chains.txt").exists() else 0
         result.check(found == expected and listed == expected, f"{expected} scan chains", f"{found} reported, {listed} listed")
+        check_chain_members(result, layout, build, expected, arguments.chains)
 
     # Threshold flavours once placed
     placed = read_figures(build / "reports/3_place.txt") or read_figures(build / "reports/3_global_place.txt")
@@ -363,6 +427,7 @@ def main():
     level.add_argument("--build")
     level.add_argument("--def", dest="def_file")
     level.add_argument("--stitched", action="store_true", help="require the scan chain report")
+    level.add_argument("--chains", help="chain file in place of the build's (a bad input for the check's own test)")
     checks = commands.add_parser("checks")
     checks.add_argument("level", choices=["vcor_part", "vcor_top"])
     checks.add_argument("--build")
