@@ -3,7 +3,8 @@ Design review
 
 Each row is a fault in the plan, shown by a failing case, with its fix and the run that covers it. R1 to R17 come
 from the review of the plan against the Valaam-COR top-level implementation specification, and S1 to S4 from the
-review of the later changes to integration, overrun and reset. Bench runs are named by their plusarg
+review of the later changes to integration, overrun and reset, and L1 to L9 from the review of the routed and
+signed-off databases of the first full pass and of the plan's changes that followed. Bench runs are named by their plusarg
 (``+test=NAME``).
 
 .. list-table::
@@ -139,6 +140,60 @@ review of the later changes to integration, overrun and reset. Bench runs are na
        the output register are kept and sent unchanged (interface document, Where requests meet).
      - ``test=overrun``
 
-The flat timing, pin-budget and scan checks have run only on the placed databases so far, and signoff's gate-level
-simulation only where a level's full signoff run has been made; each row names the check, and the README says which
-have passed on which run.
+   * - L1. Scan chains stitched by location crossed clock branches at every turn: the top needed about 7,000 hold
+       buffers after its tree, 14% of its cells, most on scan paths between the strips' regional trees and the east
+       column.
+     - serious
+     - Members and port pairs fixed at placement; after the tree the order within each chain follows the clock
+       leaves (``flow/scan_reorder.tcl``), with a lock-up latch where a chain changes branch.
+     - Run r4: @@L1@@; the scan shift through all 20 chains on sign-off's netlists (run f4)
+   * - L2. Two partition budgets did not hold in place: ``scan_in`` arrived at up to 681 ps of its 0.60 ns and
+       u_part3's ``rd_data[8]`` took 537 ps of 0.50 ns, while inside the partition both needed far less; u_part2 was
+       clocked 47 ps early.
+     - serious
+     - ``rd_data`` 0.60 ns and ``scan_in`` 0.75 ns; each copy balanced against the top's port registers
+       (``flow/vcor_top/balance.tcl``); 30 ps kept on each side, measured on both sides by
+       ``scripts/pin_budgets.py``; the partition's outputs carry 20 fF and its repair aims 30 ps above zero.
+     - ``make check-budgets`` on sign-off's views, run f4: @@L2@@
+   * - L3. The post-route ECO made the slew misses it was meant to remove: its repair sized new nets with no wire
+       estimate (EST-0027), and 414 misses had reached the routed database before it.
+     - serious
+     - Slew and capacitance repaired at global route with a 20% margin; the ECO estimates its new nets on their
+       global routes before it reads the extracted parasitics.
+     - Sign-off's electrical check, run @@RUN_SIGNOFF@@: @@L3@@
+   * - L4. The M8 and M9 mesh at 25 um could not carry the partitions' current: 2.28% against the top's 2.0%.
+     - serious
+     - The mesh at 12.5 um, with the feed points generated again from the floorplan and checked against the
+       sign-off configuration (``scripts/power_sources.py``).
+     - Sign-off's ir check, run @@RUN_SIGNOFF@@: @@L4@@
+   * - L5. The flow's SDC gives the static ``scan_en`` and ``test_mode`` a multicycle of 10 and 9 in ``func`` with no
+       proof or assertion.
+     - minor
+     - The multicycle stays, with its reason in the SDC, and the scan bench asserts that no rising edge in test
+       mode comes within 10 ns of a change of either control.
+     - ``make fail-scan-control`` (the assertion fails on a capture edge 6 ns after a change); the scan shift run
+       of f4 passes with it
+   * - L6. The partition's SIGNOFF PASS was given on a database built before the clock-tree script gained the top's
+       regional trees, so the committed scripts had not reproduced it.
+     - minor
+     - None beyond the clean run.
+     - Run s3 (the partition rebuilt from its floorplan by the committed scripts, SIGNOFF PASS); a ``make signoff``
+       from a clean checkout has not been run yet
+   * - L7. A wider ``rd_data`` split may still not cover the west copies, whose readout pins are about 107 um
+       farther from the capture register; above 570 ps a register stage is due.
+     - serious
+     - Measure all four buses after the balance; a register stage next to each partition's readout pins only if
+       any bus needs more than 570 ps.
+     - ``make check-budgets``, run f4: @@L7@@
+   * - L8. Balancing the early copy moves its hold: paths from the top into it fail once it is clocked later.
+     - minor
+     - Hold is repaired after the balance, in the tree stage, and again at global route and in the ECO.
+     - Flat timing at both corners, run f4: @@L8@@
+   * - L9. With chains stitched only after the tree, CI could no longer check chain count, lengths and port pairs.
+     - minor
+     - Members and ports are fixed at placement and checked there; the reorder stops on any change of members,
+       ports or last flop.
+     - ``scripts/check_floorplan.py`` in CI (every scan flop in one chain, chain ends within 10 um of their pins,
+       and a chain file with one flop left out fails), and the reorder's own check in run r4
+
+Each row names the check or run that covers it; the README says which have passed on which run.

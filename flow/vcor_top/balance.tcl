@@ -7,18 +7,21 @@
 # wrote its timing views (PART_CLOCK_REPORT). Balanced at the slow corner,
 # where the budgets are set, and reported at every loaded corner.
 #
-# Each copy's clock pin may hang on its own net or on any net above it on its
-# path from the root (a tap one level up is earlier by a whole tree stage,
-# 30 to 40 ps), with no, one or two buffers beside the pin of the kinds in
-# balance_buffers (each 12 to 35 ps, by kind and load). The search measures
-# each tap alone, then one buffer of each kind on each tap that is early, then
-# a second buffer behind the best single one, and keeps the place nearest to
-# the reference; a first version that moved a late copy up the tree until it
-# was early and then added one buffer left two copies 22 ps late (run r4's
-# first tree). Hold is repaired after this, in the tree stage.
+# Each copy's clock pin stays on its own net, or gets a branch of its own: a
+# buffer (balance_branch) driven from a net above it on its path from the
+# root, placed at that net's driver, so that the shared net sees one buffer
+# input and not the copy's pin and wire. The search measures the branch from
+# each of the next nets up (a tree stage earlier each, 30 to 40 ps), keeps the
+# one nearest the reference, and then tries one more buffer of each kind in
+# balance_buffers beside the pin if the copy is still early. Two earlier
+# versions of this search, on run r4's tree, first moved copies up the tree
+# and left two 22 ps late, then hung them on shared nets of the tree directly,
+# which slowed the registers below those nets and doubled the register skew
+# (60 to 123 ps). Hold is repaired after this, in the tree stage.
 set balance_window 15.0
 set balance_corner slow
-set balance_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set balance_branch BUFx12_ASAP7_75t_L
+set balance_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set balance_levels 4
 
 # The partition's own mean register latency at a corner (ps)
@@ -110,15 +113,21 @@ proc balance_nets_up {iterm} {
     return $nets
 }
 
-# A buffer beside a clock pin, between the pin and its net
-proc balance_insert {iterm master_name name} {
+# A buffer between a clock pin and a net (by default the pin's own net), placed
+# beside the pin or at the given place
+proc balance_insert {iterm master_name name {net ""} {place ""}} {
     set block [ord::get_db_block]
-    set net [$iterm getNet]
+    if {$net eq ""} {
+        set net [$iterm getNet]
+    }
     set new_net [odb::dbNet_create $block ${name}_net]
     $new_net setSigType CLOCK
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    set box [$iterm getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
+    if {$place eq ""} {
+        set box [$iterm getBBox]
+        set place [list [$box xMin] [$box yMin]]
+    }
+    $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
     foreach pin [$buffer getITerms] {
         if {[$pin isInputSignal]} {
@@ -129,12 +138,6 @@ proc balance_insert {iterm master_name name} {
     }
     $iterm disconnect
     $iterm connect $new_net
-}
-
-proc balance_move {iterm net} {
-    $iterm disconnect
-    $iterm connect $net
-    estimate_parasitics -placement
 }
 
 # Take off the buffer that drives a clock pin: the pin goes back to the
@@ -163,76 +166,73 @@ set reference [balance_mean $reference_pins $balance_corner]
 puts $out [format "reference %s top_port_registers %d mean_ps %.1f window_ps %.1f" \
     $balance_corner [llength $reference_pins] $reference $balance_window]
 
+# Take off the buffer that drives a clock pin and put the pin back on a net
+proc balance_restore {iterm net} {
+    set own [$iterm getNet]
+    set driver [[$own getFirstOutput] getInst]
+    $iterm disconnect
+    $iterm connect $net
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $own
+    estimate_parasitics -placement
+}
+
 foreach copy [block_instances vcor_part] {
     set name [$copy getName]
     set iterm [$copy findITerm $::env(CLOCK_PORT)]
     set before [balance_offset $copy $reference $balance_corner]
     set nets [lrange [balance_nets_up $iterm] 0 [expr {$balance_levels - 1}]]
-    # Best place: {|offset| offset net buffers}
-    set best [list [expr {abs($before)}] $before [lindex $nets 0] {}]
-    set tried 0
-    foreach net $nets {
-        if {[lindex $best 0] <= $balance_window / 4} break
-        if {$net ne [$iterm getNet]} {
-            balance_move $iterm $net
-        }
+    set own [lindex $nets 0]
+    # Best place: {|offset| offset level buffers}
+    set best [list [expr {abs($before)}] $before 0 {}]
+    set tried 1
+    for {set level 1} {$level < [llength $nets] && [lindex $best 0] > $balance_window / 4} {incr level} {
+        set net [lindex $nets $level]
+        set place [[[$net getFirstOutput] getInst] getLocation]
+        balance_insert $iterm $balance_branch balance_${name}_try $net $place
+        estimate_parasitics -placement
         set offset [balance_offset $copy $reference $balance_corner]
         incr tried
         if {abs($offset) < [lindex $best 0]} {
-            set best [list [expr {abs($offset)}] $offset $net {}]
+            set best [list [expr {abs($offset)}] $offset $level {}]
         }
-        if {$offset >= -$balance_window / 4} continue
-        # Early on this tap: one buffer of each kind, then a second behind the
-        # kind that left the copy nearest below the reference
-        set below ""
-        foreach master $::balance_buffers {
+        balance_restore $iterm $own
+        if {$offset < -$balance_window * 4} break
+    }
+    # The best branch, then one buffer beside the pin if the copy is still early
+    lassign $best - offset level
+    set buffers {}
+    if {$level > 0} {
+        set net [lindex $nets $level]
+        balance_insert $iterm $balance_branch balance_${name}_branch $net [[[$net getFirstOutput] getInst] getLocation]
+        estimate_parasitics -placement
+    }
+    if {$offset < -$balance_window / 4} {
+        set choice ""
+        foreach master $balance_buffers {
             balance_insert $iterm $master balance_${name}_try
             estimate_parasitics -placement
             set one [balance_offset $copy $reference $balance_corner]
             incr tried
-            if {abs($one) < [lindex $best 0]} {
-                set best [list [expr {abs($one)}] $one $net [list $master]]
-            }
-            if {$one < 0 && ($below eq "" || $one > [lindex $below 1])} {
-                set below [list $master $one]
+            if {abs($one) < abs($offset) && ($choice eq "" || abs($one) < abs([lindex $choice 1]))} {
+                set choice [list $master $one]
             }
             balance_remove $iterm
         }
-        if {$below ne "" && [lindex $below 1] < -$balance_window / 4} {
-            balance_insert $iterm [lindex $below 0] balance_${name}_try
-            foreach master $::balance_buffers {
-                balance_insert $iterm $master balance_${name}_try2
-                estimate_parasitics -placement
-                set two [balance_offset $copy $reference $balance_corner]
-                incr tried
-                if {abs($two) < [lindex $best 0]} {
-                    set best [list [expr {abs($two)}] $two $net [list [lindex $below 0] $master]]
-                }
-                balance_remove $iterm
-            }
-            balance_remove $iterm
+        if {$choice ne ""} {
+            balance_insert $iterm [lindex $choice 0] balance_${name}_pin
+            estimate_parasitics -placement
+            lappend buffers [lindex $choice 0]
         }
-        # A tap further up is earlier still
-        if {$offset < -$balance_window * 6} break
     }
-    # The best place found
-    lassign $best - - net buffers
-    if {[$iterm getNet] ne $net} {
-        balance_move $iterm $net
-    }
-    set index 0
-    foreach master $buffers {
-        balance_insert $iterm $master balance_${name}_$index
-        incr index
-    }
-    estimate_parasitics -placement
     set offset [balance_offset $copy $reference $balance_corner]
-    set action [expr {$net eq [lindex $nets 0] ? "on its own net" : "moved to [$net getName]"}]
+    set action [expr {$level > 0 ? "branch $balance_branch from [[lindex $nets $level] getName], $level up" : "on its own net"}]
     if {[llength $buffers]} {
-        append action ", buffers [join $buffers { }]"
+        append action ", pin buffer [join $buffers { }]"
     }
     puts $out [format "copy %s corner %s offset_before_ps %.1f offset_after_ps %.1f places_tried %d %s" \
         $name $balance_corner $before $offset $tried $action]
+    flush $out
 }
 
 # Every loaded corner, after the balance

@@ -16,3 +16,9 @@ HOLD_SLACK_MARGIN := 15
 # Scan order by clock leaf after the tree, with lock-up latches between
 # branches (Valaam-COR implementation plan, "Clock, test and power")
 SCAN_REORDER := 1
+
+# Global route keeps back a little less of M2 and M3 at the top than the
+# flow's default: with 0.5 and 0.4, run r4's first global route ended with 6
+# gcells over by one track, all at the mouth of the snapshot corridor on the
+# south edge, where 257 input pins and their hold buffers meet
+GRT_LAYER_ADJUSTMENTS := M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15
