@@ -1,86 +1,96 @@
-Valaam-COR integration notes
-============================
+Valaam-COR hand-off note
+========================
 
-Valaam-COR is delivered as one hard block, ``vcor_top``, of 312 x 208 um in ASAP7. It runs on one clock at 1.0 GHz,
-takes samples at the west edge, passes the snapshot bus from south to north, and talks to the host over the
-configuration link and the result stream at the east edge. Signals use M1 to M7 and the supplies use M8 and M9. The
-port behaviour is in the interface document and the floorplan in the design description. These notes give what the
-chip integrator needs on top of them. Budgets and sizes here are the design's targets, and the measured figures are in the
-README.
+This note is for the engineer who places Valaam-COR in the chip. The block is one hard macro, ``vcor_top``, in
+ASAP7 at 1.0 GHz, with four copies of one hardened partition, ``vcor_part``, inside it. It takes samples at its west
+edge, passes the snapshot bus from south to north through its east column, and talks to the host over the
+configuration link and the result stream at its east edge. The port behaviour is in the interface document and the
+floorplan in the design description; this note gives what chip integration needs on top of them. Every measured
+figure names the run that gave it (``runs/index.rst``), and the README's table says what is signed off and what is
+not. Figures that rest on the SRAMs' typical-only views or on the SRAM powers as specified are estimates.
 
-Hand-off
---------
+What is signed off
+------------------
 
-The Makefile builds the hand-off views from the routed databases of both levels.
+@@SIGNOFF_STATE@@
 
-========================== ===========================================================================
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff/`` from the routed databases and the last full sign-off run
+of each level, without running a flow stage; ``make check-handoff`` opens each one once (the GDS in KLayout, the flat
+netlist linked in OpenSTA, the LEF against the database, the SPEF on the flat netlist, the SDC read), and
+``make check-handoff-fail`` sees two bad inputs fail.
+
+========================== ===================================================================================
 View                       Contents
-========================== ===========================================================================
-GDS                        the assembled layout of ``vcor_top``, with the four partitions placed
-flat netlist               Verilog of both levels after scan stitching, as routed
-partition abstract         LEF of ``vcor_part`` with its pin order along each edge
-partition budgets          the partition's port budgets by mode (below), as SDC
-SRAM power assumptions     the macro powers used for the IR analysis (below)
-LEF                        the abstract of ``vcor_top``: outline, pins, blockages on M1 to M7, the M8
-                           and M9 power mesh
-Liberty                    the timing model of ``vcor_top`` at the slow and the fast corner
-SPEF                       parasitics extracted from the routed layout, for each corner
-SDC                        the constraints of the two modes, ``func`` and ``shift``
-========================== ===========================================================================
+========================== ===================================================================================
+``gds/vcor_top.gds``       the assembled layout: one top cell, the four partition copies' layout merged in,
+                           every standard cell of both levels; only the 13 SRAMs are empty cells (the kit
+                           has no layout for them)
+``netlist/vcor_top.v``     both levels in one Verilog file, down to standard cells and SRAMs, with the instance
+                           paths (``u_part0`` to ``u_part3``) that the flat timing and the SPEF use
+``abstract/``              ``vcor_part.lef``, its pin order (``vcor_part_pins.csv``: edge, order, pin,
+                           direction, layer, position, generated from the LEF), its budgets as an SDC per mode
+                           (``vcor_part.func.budgets.sdc``, ``vcor_part.shift.budgets.sdc``) and its Liberty at
+                           the slow, typical and fast corner
+``parasitics/``            the SPEF of each level at each corner, as sign-off extracted it (the kit has one set
+                           of extraction rules, so the three corners' files are equal)
+``constraints/``           the SDC of each level and mode
+========================== ===================================================================================
 
-The SRAM views are typical-only, so the Liberty model and every power and IR figure resting on the SRAMs are
-estimates. SRAM timing is taken with a 10% derate.
+A LEF and a Liberty model of ``vcor_top`` itself are not built yet; the chip's timing can use the flat netlist with
+the SPEF of both levels.
 
-Ports and budgets
------------------
+Outline and placement
+---------------------
 
-Every budget counts from the mean clock arrival at the port registers, with a minimum of 0 ns. Inputs are driven by
-BUFx4_ASAP7_75t_R and outputs carry 4 fF. Every data input is captured next to its pins and every output comes from a
-register, so no path runs from port to port.
+======================= ========================= ======================= ======================================
+Level                   Die (um)                  Orientation             Layers
+======================= ========================= ======================= ======================================
+``vcor_top``            329.616 x 225.720         R0 in the chip          signals M1 to M7, supplies to M9
+``vcor_part``           96.66 x 96.66, four       u_part0 and u_part2 MX  signals M1 to M6, supply pins on M6
+                        copies                    (south row), u_part1
+                                                  and u_part3 R0 (north)
+======================= ========================= ======================= ======================================
 
-================ ======================================================== ============= ==================
-Interface        Ports                                                    Edge          ``func`` budget
-================ ======================================================== ============= ==================
-clock            ``clk``                                                  north, over
-                                                                          the vertical
-                                                                          channel
-reset            ``rst_n``                                                west          input 0.50 ns
-samples          ``smp_data[127:0]``, ``smp_frame``                       west          input 0.45 ns
-snapshot in      ``snp_in_data[255:0]``, ``snp_in_valid``                 south, east   input 0.40 ns
-                                                                          column
-snapshot out     ``snp_out_data[255:0]``, ``snp_out_valid``               north, east   output 0.40 ns
-                                                                          column
-configuration    ``cfg_data[31:0]``, ``cfg_valid`` in, ``cfg_ready`` out  east, lower   0.35 ns both ways
+The partitions stand in two columns of two with a 10.0 um vertical channel and an 11.9 um middle channel; the east
+column (112 um) holds the snapshot corridor, the normalization pipeline and its 5 memories. The chip may route over
+the block on M8 and M9 only where it keeps the block's mesh (below) and its bump pitch.
+
+Ports
+-----
+
+Every budget counts from the mean clock arrival at the block's port registers, with a minimum of 0 ns. The block's
+own constraints drive each input with BUFx4_ASAP7_75t_R and load each output with 4 fF. Every data input is
+captured next to its pins and every output comes from a register, so no path runs from port to port.
+
+================ ======================================================== =============== ================= ==================
+Interface        Ports                                                    Edge            Layers            ``func`` budget
+================ ======================================================== =============== ================= ==================
+clock            ``clk``                                                  north, over the M5
+                                                                          vertical channel
+reset            ``rst_n``                                                west            M4, M6            input 0.50 ns
+samples          ``smp_data[127:0]``, ``smp_frame``                       west            M4, M6            input 0.45 ns
+snapshot in      ``snp_in_data[255:0]``, ``snp_in_valid``                 south, corridor M5, M7            input 0.40 ns
+snapshot out     ``snp_out_data[255:0]``, ``snp_out_valid``               north, corridor M5, M7            output 0.40 ns
+configuration    ``cfg_data[31:0]``, ``cfg_valid`` in, ``cfg_ready`` out  east, lower     M4, M6            0.35 ns both ways
                                                                           half
-results          ``res_data[63:0]``, ``res_valid`` out, ``res_ready`` in  east, upper   0.50 ns both ways
+results          ``res_data[63:0]``, ``res_valid`` out, ``res_ready`` in  east, upper     M4, M6            0.50 ns both ways
                                                                           half
-test             ``scan_en``, ``test_mode``, ``scan_in[19:0]``,           north, west   0.50 ns
-                 ``scan_out[19:0]``                                       half
-================ ======================================================== ============= ==================
+test             ``scan_en``, ``test_mode``, ``scan_in[19:0]``,           north, over the M5                0.50 ns
+                 ``scan_out[19:0]``                                       west column
+================ ======================================================== =============== ================= ==================
 
-In ``shift`` every port has 4.0 ns of the 10 ns period.
+In ``shift`` every port has 4.0 ns of the 10 ns period. ``res_data[37:32]`` are reserved and always 0 (interface
+document, Results).
 
-The partition budgets below must hold in all four placed contexts. They matter to the integrator only where the
-partition abstract is reused.
-
-============================================ ===================== =====================
-Partition pins                               ``func``              ``shift``
-============================================ ===================== =====================
-``smp_data``, ``smp_frame``, ``rst_n``       input 0.30 ns         input 5.0 ns
-``rd_en``, ``rd_addr``                       input 0.50 ns         input 5.0 ns
-``rd_data``                                  output 0.50 ns        output 5.0 ns
-``scan_in``                                  input 0.60 ns         input 5.0 ns
-``scan_out``                                 output 0.80 ns        output 5.0 ns
-``scan_en``, ``test_mode``                   static                static
-============================================ ===================== =====================
-
-Clock and reset
----------------
+Clocks and modes
+----------------
 
 ``clk`` is the only clock, 1.0 GHz in ``func`` and 100 MHz in ``shift``, with 30 ps of setup and 10 ps of hold
-uncertainty. There are no asynchronous domains and no synchronizers, so every port must be driven from the same clock.
-The block's own tree is balanced against the partitions' insertion delay, and the Liberty model carries the clock
-arrival at the port registers.
+uncertainty, 5% OCV derates on cells and nets and 10% on the SRAMs (typical-only views). There are no asynchronous
+domains and no synchronizers, so every port must be driven from the same clock.
 
 =========== ========== ============= ==============
 Mode        Period     ``scan_en``   ``test_mode``
@@ -89,19 +99,93 @@ Mode        Period     ``scan_en``   ``test_mode``
 ``shift``   10.000 ns  1             1
 =========== ========== ============= ==============
 
-``scan_en`` and ``test_mode`` are static. They are never registered and are timed by case analysis, so they must not
-change while the clock runs in either mode. Scan chain ``[3:0]`` is the top's, and ``[4p+7:4p+4]`` are partition
-``p``'s.
+The block's tree is balanced against the partitions' internal insertion delay. The top's own tree has regional
+trees for the west, south and north strips. Each copy's clock pin is placed on the tree, with up to two buffers, so
+that its registers' mean arrival (its pin's arrival plus the partition's own mean latency from its timing run) is
+near the mean arrival at the top's registers at the partitions' pins. Offsets after the balance (run @@RUN_ROUTE@@,
+placement estimates):
+
+@@BALANCE_TABLE@@
+
+Test and reset
+--------------
+
+``scan_en`` and ``test_mode`` are static. They are never registered and are timed by case analysis in both modes,
+so they must not change while the clock runs: the scan protocol changes them only with the clock stopped, at least
+10 ns before the next rising edge in test mode. The flow's own constraints time a change of either at the tenth
+functional cycle, and the scan bench's assertion fails on a closer edge (``make fail-scan-control``).
+
+There are 20 scan chains, each on its own pair of ports: ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's, and
+``scan_in[4p+7:4p+4]`` and ``scan_out[4p+7:4p+4]`` are partition ``p``'s. Every flop is a scan flop (SDFHx1, whose
+only output is inverted, so each chain inverts at every flop). At the top, the order within each chain follows the
+clock tree leaf by leaf, and where a chain passes between clock branches (the strips' regional trees, the east
+column, a clock gate's flops and ungated ones) a lock-up latch (DLLx1, transparent while the clock is low) on the
+launching branch's clock holds the bit for half a cycle: @@LATCHES@@ latches in run @@RUN_ROUTE@@. The partitions'
+chains are stitched by location with the first and last flop at their pins. Clock gates (ICG cells) take
+``test_mode`` as their test enable.
 
 ``rst_n`` is synchronous and active low, and the clock must run while it is low. It must stay low for at least 8
-cycles and meet the 0.50 ns input budget at the west edge. It is sampled with the sample word. The interface document,
-section Reset, gives the cycle in which each interface goes quiet and comes back. For the integrator this means the
-following.
+cycles and meet its 0.50 ns input budget at the west edge. It travels with the sample word, so every unit leaves
+reset on the same sample. The interface document, section Reset, gives the cycle in which each interface goes quiet
+and comes back: a configuration word or result beat transferred in the first two cycles of reset is discarded, a
+partly received packet is dropped (the host starts again with a header), snapshot beats in flight are dropped, and
+the tables keep their contents over a reset but are unknown after power-up.
 
-- A configuration word or result beat transferred in the first two cycles of reset is discarded, and a partly
-  received packet is dropped, so the host starts again with a header.
-- The snapshot beats in flight are dropped.
-- The tables are memories and keep their contents over a reset, but they are unknown after power-up.
+Partition budgets
+-----------------
+
+The partition is hardened once and placed four times, so each of its pins has a budget that must hold in all four
+contexts (Valaam-COR implementation plan, "Budgets"). The budget is the top's share of the cycle, counted from the
+copy's mean clock arrival; the partition has the rest. Each side must keep at least 30 ps in every copy, corner and
+mode.
+
+============================================ ===================== ===================== ==========================
+Partition pins                               ``func``              ``shift``             Partition's own share
+============================================ ===================== ===================== ==========================
+``smp_data``, ``smp_frame``, ``rst_n``       input 0.30 ns         input 5.0 ns          0.70 ns
+``rd_en``, ``rd_addr``                       input 0.50 ns         input 5.0 ns          0.50 ns
+``rd_data``                                  output 0.60 ns        output 5.0 ns         0.40 ns
+``scan_in``                                  input 0.75 ns         input 5.0 ns          0.25 ns
+``scan_out``                                 output 0.80 ns        output 5.0 ns         0.20 ns
+``scan_en``, ``test_mode``                   static                static                --
+============================================ ===================== ===================== ==========================
+
+How they were set: the first full pass had ``rd_data`` at 0.50 ns and ``scan_in`` at 0.60 ns. Measured in place
+(runs f2 and f3), ``scan_in`` took up to 681 ps of the top's share, because its test ports on the north edge are up
+to 200 um of wire from the partitions' pins, and u_part3's ``rd_data[8]`` took 537 ps, while inside the partition the
+registered data and the first scan flop needed far less. The split moved that room to the top. The partition's
+outputs to the top carry 20 fF in its constraints (the top's wire), and its repair aims 30 ps above zero.
+
+Measured on the routed views after the balance (run @@RUN_FLAT@@, ``make check-budgets`` on sign-off's netlists and
+SPEF of both levels, the worst pin of each group, ps used of the side's share):
+
+@@BUDGET_TABLE@@
+
+Power
+-----
+
+The block has one supply, VDD with VSS. It is fed from the chip's flip-chip bumps, a VDD and a VSS bump every 50 um
+on each rail, the VSS bumps shifted by 25 um, about 6 x 4 of each over the outline. The grid has rails on M1 and M2,
+straps on M5 and M6 in the top's own areas, M7 straps across the whole die that land on the partitions' M6 supply
+pins, and a mesh on M8 and M9 at a 12.5 um pitch. The IR analysis models each bump as five feed points 4 um apart
+along the M9 strap of its net beneath it (``flow/vcor_top/feeds.tcl``, 140 VDD and 120 VSS points, in
+``signoff/vcor_top.toml``), so the chip's bump map must keep that pitch over the block, with pads of at least 16 um.
+
+The specification allows a static drop of 3% per rail, split as 1.0% inside each partition and 2.0% at the top,
+because their drops add. Measured: partition 0.20% (run s3), top @@IR_TOP@@ (run @@RUN_SIGNOFF@@), each with its own
+power from the bench's workload run and the SRAM powers below; the partitions' current at the top is their own
+run's 23.65 mW each.
+
+================ ================================= ====== ============
+Macro            Use                               Count  Power
+================ ================================= ====== ============
+fakeram7_256x32  accumulator (in each partition)   8      1.5 mW each
+fakeram7_256x32  Van Vleck grid bank               4      1.0 mW each
+fakeram7_64x28   inverse-error-function table      1      0.3 mW
+================ ================================= ====== ============
+
+That is 16.3 mW for the 13 macros. The SRAM views are typical-only: every SRAM timing path (10% derate at every
+corner), the power and the IR figures rest on them and are estimates.
 
 Programming
 -----------
@@ -143,7 +227,7 @@ Spacing ``D`` (cycles)     ``H``  ``M``     Data word
 The integration that ends at the first marker after reset is not reported. The one that ends at the second marker is
 reported with the spacing flag set, because its counts began at a sweep phase set by the reset. From the third marker
 on, at a constant spacing, every integration is reported clean, with its last beat within 1,200 cycles of its marker
-when ``res_ready`` is held high.
+when ``res_ready`` is held high (1,077 in the bench).
 
 To change the spacing, the host writes the new ``RECIP`` after the last marker at the old spacing (in its cycle or
 later) and at least 16 cycles before the first marker at the new spacing. The first integration at the new spacing is
@@ -151,24 +235,10 @@ flagged and sets the spacing error sticky bit, which the host can clear with ``C
 markers run, but each table write waits for the readout in progress, and a readout that begins while a table packet
 is partly received flags all its beats. To avoid flagged results, stop the markers while the tables are reloaded.
 
-Bumps and power
----------------
+Latencies
+---------
 
-The block has one supply, VDD with VSS. It is fed from the chip's flip-chip bumps, a VDD and a VSS bump every 50 um,
-about 6 x 4 = 24 of each over the outline. The block's own M8 and M9 mesh carries the supply from the bumps to its
-M7 straps, and the IR analysis models each bump as five feed points along 16 um of the M9 strap beneath it, so the
-chip's bump map must keep that pitch over the block, with pads of at least that size.
-
-The specification allows a static drop of 3% per rail. It is split between the levels, 1.0% inside each partition
-and 2.0% at the top, because their drops add. The SRAM powers assumed for the analysis are:
-
-================ ================================= ====== ============
-Macro            Use                               Count  Power
-================ ================================= ====== ============
-fakeram7_256x32  accumulator                       8      1.5 mW each
-fakeram7_256x32  Van Vleck grid                    4      1.0 mW each
-fakeram7_64x28   inverse-error-function table      1      0.3 mW
-================ ================================= ====== ============
-
-That is 16.3 mW for the 13 macros. The power of the logic comes from the bench's workload run. Both rest on
-typical-only SRAM views, so the power and IR figures are estimates.
+``ingress_latency`` is 5 cycles from the sample ports to every counter (all four partitions and the power counters)
+and ``snapshot_cycles`` is 3 from ``snp_in`` to ``snp_out``; the bench's ``test=latency`` run fails on any other value,
+and it passes on the RTL and, in sign-off's bench and gate-level checks, on the final netlists of both levels (runs
+s3 and @@RUN_SIGNOFF@@).
