@@ -49,3 +49,8 @@ Figures (runs/signoff.csv): setup +36.7 ps, hold +9.3 ps (fast), 31,167 cells at
 1.0% share, die 9,343 um2 against the goal of 9,344. Setup is 7.6 ps lower than in s2 (the 20 fF loads and the
 tighter split); hold rose from +1.9 to +9.3 ps. The partition's side of each budget in place is measured by the
 flat timing of the top's run.
+
+The deck samples windows: the full run judged 36 of the die's 100. Two more draws of the drc check alone
+(``signoff run signoff/vcor_part.toml --only drc --seed 2`` and ``--seed 3``, each 36 windows) passed too, each
+with its own set of markers in the rules that stock blocks break and that sign-off does not judge (19,466 and
+19,389).
