@@ -14,7 +14,11 @@ flat across both levels.
 
 The RTL is frozen at commit ab21fce (see below).
 
-![vcor_top layout: four partitions in two columns, the east column with the normalization pipeline and its memories](runs/layout.png)
+![vcor_top layout of run r3 (the layout of t4): four partitions in two columns, the channels between them, the east column with the normalization pipeline and its memories, port buses by edge](runs/layout.png)
+
+The partition of run s3 is in `runs/layout_part.png`. The top is being rebuilt (run r4) with the clock balance,
+the scan order by clock leaf, the 12.5 um mesh, the partial-via fix and the slew margins of the closure pass; until
+its sign-off is recorded, the top's figures below are those of t4.
 
 ## Targets and results
 
@@ -24,7 +28,7 @@ SRAM powers as specified (power, IR drop, paths through the SRAMs) are estimates
 
 | Target | Specification | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +44.3 ps, hold +1.9 ps over every mode and corner, DRC, LVS, IR 0.20% of its 1.0% share | 71f6bea, s2 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +36.7 ps, hold +9.3 ps over every mode and corner, DRC (three draws of windows), LVS, IR 0.20% of its 1.0% share, outline goal | 1163e15, s3 | met |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (slack, LVS, gate-level simulation, mutants and levels among them); electrical, ir and drc (8 markers of one M6 rule) are open | bbf2df6, t4 | open |
 | Setup and hold at 1.0 GHz, top | closed at SS and FF, extracted | setup +40.3 ps, hold +1.1 ps (FF), every mode and corner | bbf2df6, t4 | met (paths through the SRAMs are estimates) |
 | Setup and hold, flat across both levels | closed | setup +45.9 ps, hold +0.4 ps (FF), both modes, slow and fast | bbf2df6, f3 | met |
