@@ -1,4 +1,4 @@
-# Hold repair on the routed database without new wires. The launching flop
+# Hold and slew repair on the routed database without new wires. The launching flop
 # of a path that misses hold is swapped for the slower threshold flavour of
 # the same cell (LVT to RVT, SLVT to LVT), which has the same footprint and
 # pins, while every setup path through it keeps the flow's margin. The swaps
@@ -109,6 +109,80 @@ dict for {inst_name end_name} $candidates {
 }
 puts "Hold swaps: [llength $swapped]"
 
+# Max-slew misses left on the extracted wires: the driver of each missing pin
+# is swapped for the faster threshold flavour of the same cell (RVT to LVT, LVT
+# to SLVT), which has the same footprint and a stronger output, while hold
+# through it stays at or above zero at every corner
+proc faster_flavour {master} {
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $master]} {
+            return [string range $master 0 end-[string length $from]]$to
+        }
+    }
+    return ""
+}
+
+proc slew_violations {file} {
+    report_check_types -max_slew -violators > $file
+    set handle [open $file]
+    set pins {}
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+            dict set pins $pin $slack
+        }
+    }
+    close $handle
+    return $pins
+}
+
+proc worst_hold_through {inst} {
+    set worst 1e9
+    foreach name $::env(FLOW_CORNERS) {
+        set path [lindex [find_timing_paths -through [get_pins -of_objects $inst -filter "direction==output"] \
+            -path_delay min -scenes $name] 0]
+        if {$path ne ""} {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
+set slew_before [slew_violations $report_dir/5_swap_slew_before.rpt]
+set slew_swapped {}
+dict for {pin_name slack} $slew_before {
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} continue
+    set driver ""
+    foreach candidate [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set driver $candidate
+    }
+    if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+    }
+    if {$driver eq ""} continue
+    set inst [get_cells -of_objects $driver]
+    set inst_name [get_full_name $inst]
+    if {[dict exists $slew_swapped $inst_name]} continue
+    set master [get_property $inst ref_name]
+    set faster [faster_flavour $master]
+    if {$faster eq ""} {
+        puts "slew at $pin_name: driver $inst_name ($master) has no faster flavour"
+        continue
+    }
+    replace_cell $inst $faster
+    set hold_after [worst_hold_through $inst]
+    if {$hold_after < 0} {
+        replace_cell $inst $master
+        puts "kept $inst_name ($master) for slew at $pin_name: hold through it would be [format %.1f $hold_after] ps"
+        continue
+    }
+    dict set slew_swapped $inst_name $faster
+    lappend swap_list [list $inst_name $faster]
+    puts "swapped $inst_name $master -> $faster for slew at $pin_name ([format %.1f $slack] ps), hold through it [format %.1f $hold_after] ps"
+}
+set slew_after [slew_violations $report_dir/5_swap_slew_after.rpt]
+puts "Slew swaps: [dict size $slew_swapped], max-slew misses [dict size $slew_before] before and [dict size $slew_after] after"
+
 # Worst slacks after the swaps, by corner
 set out [open $report_dir/5_swap.txt w]
 foreach name $::env(FLOW_CORNERS) {
@@ -117,6 +191,9 @@ foreach name $::env(FLOW_CORNERS) {
     puts $out [format "corner %s setup_ps %.1f hold_ps %.1f" $name $setup $hold]
 }
 puts $out "hold_swaps [llength $swapped]"
+puts $out "slew_swaps [dict size $slew_swapped]"
+puts $out "max_slew_misses_before [dict size $slew_before]"
+puts $out "max_slew_misses_after [dict size $slew_after]"
 foreach inst_name $swapped {
     puts $out "swapped $inst_name"
 }
