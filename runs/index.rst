@@ -218,3 +218,23 @@ are placement estimates. Area is the standard-cell area without taps. A record o
      - 0
      - 0
      - 4,480
+   * - `r4 <r4_top_closure_route.rst>`_
+     - 01e1742, cb2fa66
+     - vcor_top
+     - GDS (flow's extraction)
+     - +24.3
+     - 0
+     - +10.2 (fast)
+     - 0
+     - 0 (router)
+     - 7,004
+   * - `t5 <r4_top_closure_route.rst>`_
+     - cb2fa66
+     - vcor_top
+     - signoff, stopped after electrical (3 slew misses)
+     - +24.3
+     - 0
+     - --
+     - --
+     - --
+     - --
