@@ -146,7 +146,9 @@ signed-off databases of the first full pass and of the plan's changes that follo
      - serious
      - Members and port pairs fixed at placement; after the tree the order within each chain follows the clock
        leaves (``flow/scan_reorder.tcl``), with a lock-up latch where a chain changes branch.
-     - Run r4: not yet measured; the scan shift through all 20 chains on sign-off's netlists (run f4)
+     - Run r4: 6,421 hold buffers after the tree at a 15 ps margin (7,059 at 8 ps before), 171 lock-up latches; on
+       the first pass's placement at equal margin the reorder took them from 9,879 (repair stopped at its cap) to
+       5,393. The scan shift through all 20 chains on sign-off's netlists passes (run f4)
    * - L2. Two partition budgets did not hold in place: ``scan_in`` arrived at up to 681 ps of its 0.60 ns and
        u_part3's ``rd_data[8]`` took 537 ps of 0.50 ns, while inside the partition both needed far less; u_part2 was
        clocked 47 ps early.
@@ -154,18 +156,21 @@ signed-off databases of the first full pass and of the plan's changes that follo
      - ``rd_data`` 0.60 ns and ``scan_in`` 0.75 ns; each copy balanced against the top's port registers
        (``flow/vcor_top/balance.tcl``); 30 ps kept on each side, measured on both sides by
        ``scripts/pin_budgets.py``; the partition's outputs carry 20 fF and its repair aims 30 ps above zero.
-     - ``make check-budgets`` on sign-off's views, run f4: not yet measured
+     - ``make check-budgets`` on sign-off's views, run f4: every pin but ``scan_in`` keeps 30 ps on both sides in
+       every context, corner and mode; ``scan_in`` misses at the slow corner in ``func`` (partition's side down to
+       -4.7 ps, top's side 26.2 ps at u_part1), open. Copies balanced within 13.5 ps (run r4)
    * - L3. The post-route ECO made the slew misses it was meant to remove: its repair sized new nets with no wire
        estimate (EST-0027), and 414 misses had reached the routed database before it.
      - serious
      - Slew and capacitance repaired at global route with a 20% margin; the ECO estimates its new nets on their
        global routes before it reads the extracted parasitics.
-     - Sign-off's electrical check, run t5: not yet measured
+     - Sign-off's electrical check: 169 misses before the ECO and 3 after it (run r4, t5), none after the swap
+       stage's slew step (run t7, PASS)
    * - L4. The M8 and M9 mesh at 25 um could not carry the partitions' current: 2.28% against the top's 2.0%.
      - serious
      - The mesh at 12.5 um, with the feed points generated again from the floorplan and checked against the
        sign-off configuration (``scripts/power_sources.py``).
-     - Sign-off's ir check, run t5: not yet measured
+     - Sign-off's ir check, run t7: 1.22% (VDD) and 1.41% (VSS), PASS
    * - L5. The flow's SDC gives the static ``scan_en`` and ``test_mode`` a multicycle of 10 and 9 in ``func`` with no
        proof or assertion.
      - minor
@@ -184,11 +189,12 @@ signed-off databases of the first full pass and of the plan's changes that follo
      - serious
      - Measure all four buses after the balance; a register stage next to each partition's readout pins only if
        any bus needs more than 570 ps.
-     - ``make check-budgets``, run f4: not yet measured
+     - ``make check-budgets``, run f4: the longest bus takes 446.5 ps of the top's 600 (u_part3; the west copies
+       268 ps), so no register stage is due
    * - L8. Balancing the early copy moves its hold: paths from the top into it fail once it is clocked later.
      - minor
      - Hold is repaired after the balance, in the tree stage, and again at global route and in the ECO.
-     - Flat timing at both corners, run f4: not yet measured
+     - Flat timing at both corners, run f4: hold +9.3 ps (fast) and +32.8 ps (slow) in both modes
    * - L9. With chains stitched only after the tree, CI could no longer check chain count, lengths and port pairs.
      - minor
      - Members and ports are fixed at placement and checked there; the reorder stops on any change of members,

@@ -12,7 +12,13 @@ not. Figures that rest on the SRAMs' typical-only views or on the SRAM powers as
 What is signed off
 ------------------
 
-@@SIGNOFF_STATE@@
+Both levels have SIGNOFF PASS from the project's sign-off: ``vcor_part`` in run s3 (setup +36.7 ps, hold +9.3
+ps, drop 0.20%) and ``vcor_top`` in run t7 (setup +23.8 ps, hold +10.2 ps, drop 1.41%, LVS and DRC of the
+assembled layout). Flat timing across both levels, with each copy's parasitics by instance path, closes at both
+corners in both modes (run f4: setup +27.3 ps, hold +9.3 ps). Not closed: the partition's ``scan_in`` pins keep
+less than the planned 30 ps on each side of their budget at the slow corner in ``func`` (below); this is a margin
+of the plan between the two levels, not a timing failure, since flat timing passes. A ``make signoff`` from a clean
+checkout and the release run have not been made yet; the DRC deck samples windows (152 of the top's 759 in t7).
 
 Hand-off views
 --------------
@@ -65,22 +71,23 @@ Every budget counts from the mean clock arrival at the block's port registers, w
 own constraints drive each input with BUFx4_ASAP7_75t_R and load each output with 4 fF. Every data input is
 captured next to its pins and every output comes from a register, so no path runs from port to port.
 
-================ ======================================================== =============== ================= ==================
-Interface        Ports                                                    Edge            Layers            ``func`` budget
-================ ======================================================== =============== ================= ==================
-clock            ``clk``                                                  north, over the M5
-                                                                          vertical channel
-reset            ``rst_n``                                                west            M4, M6            input 0.50 ns
-samples          ``smp_data[127:0]``, ``smp_frame``                       west            M4, M6            input 0.45 ns
-snapshot in      ``snp_in_data[255:0]``, ``snp_in_valid``                 south, corridor M5, M7            input 0.40 ns
-snapshot out     ``snp_out_data[255:0]``, ``snp_out_valid``               north, corridor M5, M7            output 0.40 ns
-configuration    ``cfg_data[31:0]``, ``cfg_valid`` in, ``cfg_ready`` out  east, lower     M4, M6            0.35 ns both ways
-                                                                          half
-results          ``res_data[63:0]``, ``res_valid`` out, ``res_ready`` in  east, upper     M4, M6            0.50 ns both ways
-                                                                          half
-test             ``scan_en``, ``test_mode``, ``scan_in[19:0]``,           north, over the M5                0.50 ns
-                 ``scan_out[19:0]``                                       west column
-================ ======================================================== =============== ================= ==================
+============= ===================================================== ===== ====== =================
+Interface     Ports                                                 Edge  Layers ``func`` budget
+============= ===================================================== ===== ====== =================
+clock         ``clk``                                               north M5
+reset         ``rst_n``                                             west  M4, M6 input 0.50 ns
+samples       ``smp_data[127:0]``, ``smp_frame``                    west  M4, M6 input 0.45 ns
+snapshot in   ``snp_in_data[255:0]``, ``snp_in_valid``              south M5, M7 input 0.40 ns
+snapshot out  ``snp_out_data[255:0]``, ``snp_out_valid``            north M5, M7 output 0.40 ns
+configuration ``cfg_data[31:0]``, ``cfg_valid``, ``cfg_ready``      east  M4, M6 0.35 ns both ways
+results       ``res_data[63:0]``, ``res_valid``, ``res_ready``      east  M4, M6 0.50 ns both ways
+test          ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` north M5     0.50 ns
+============= ===================================================== ===== ====== =================
+
+The clock pin sits over the vertical channel, the test pins over the west column, the snapshot pins in the
+corridor of the east column (``snp_in`` on the south edge, ``snp_out`` on the north edge), the configuration link
+on the lower half of the east edge and the result stream on its upper half; ``scan_in`` and ``scan_out`` are
+``[19:0]``.
 
 In ``shift`` every port has 4.0 ns of the 10 ns period. ``res_data[37:32]`` are reserved and always 0 (interface
 document, Results).
@@ -102,10 +109,19 @@ Mode        Period     ``scan_en``   ``test_mode``
 The block's tree is balanced against the partitions' internal insertion delay. The top's own tree has regional
 trees for the west, south and north strips. Each copy's clock pin is placed on the tree, with up to two buffers, so
 that its registers' mean arrival (its pin's arrival plus the partition's own mean latency from its timing run) is
-near the mean arrival at the top's registers at the partitions' pins. Offsets after the balance (run @@RUN_ROUTE@@,
+near the mean arrival at the top's registers at the partitions' pins. Offsets after the balance (run r4,
 placement estimates):
 
-@@BALANCE_TABLE@@
+=========== =========== =========== =========== ===========
+Corner      u_part0     u_part1     u_part2     u_part3
+=========== =========== =========== =========== ===========
+slow        -3.9 ps     -9.0 ps     +12.4 ps    +13.5 ps
+typical     -3.7 ps     -8.7 ps     +5.0 ps     +8.7 ps
+fast        -1.9 ps     -6.8 ps     +0.8 ps     +7.6 ps
+=========== =========== =========== =========== ===========
+
+A positive offset is a copy clocked later than the reference. Before the balance the copies were 47.9, 43.9, 13.5
+and 27.1 ps late at the slow corner.
 
 Test and reset
 --------------
@@ -120,7 +136,7 @@ There are 20 scan chains, each on its own pair of ports: ``scan_in[3:0]`` and ``
 only output is inverted, so each chain inverts at every flop). At the top, the order within each chain follows the
 clock tree leaf by leaf, and where a chain passes between clock branches (the strips' regional trees, the east
 column, a clock gate's flops and ungated ones) a lock-up latch (DLLx1, transparent while the clock is low) on the
-launching branch's clock holds the bit for half a cycle: @@LATCHES@@ latches in run @@RUN_ROUTE@@. The partitions'
+launching branch's clock holds the bit for half a cycle: 171 latches in run r4. The partitions'
 chains are stitched by location with the first and last flop at their pins. Clock gates (ICG cells) take
 ``test_mode`` as their test enable.
 
@@ -156,10 +172,26 @@ to 200 um of wire from the partitions' pins, and u_part3's ``rd_data[8]`` took 5
 registered data and the first scan flop needed far less. The split moved that room to the top. The partition's
 outputs to the top carry 20 fF in its constraints (the top's wire), and its repair aims 30 ps above zero.
 
-Measured on the routed views after the balance (run @@RUN_FLAT@@, ``make check-budgets`` on sign-off's netlists and
+Measured on the routed views after the balance (run f4, ``make check-budgets`` on sign-off's netlists and
 SPEF of both levels, the worst pin of each group, ps used of the side's share):
 
-@@BUDGET_TABLE@@
+=============== ========================== ========================== =======================================
+Group           Top's side, worst          Partition's side, worst    Verdict (30 ps each side)
+=============== ========================== ========================== =======================================
+``smp_*``       219.8 of 300 (u_part1)     226.4 of 700 (u_part2)     holds
+``rst_n``       157.0 of 300 (u_part1)     224.5 of 700 (u_part2)     holds
+``rd_en``,      276.8 of 500 (u_part1)     223.4 of 500 (u_part0)     holds
+``rd_addr``
+``rd_data``     446.5 of 600 (u_part3)     197.1 of 400 (u_part1)     holds; no bus needs the register stage
+                                                                      (above 570 ps)
+``scan_in``     723.8 of 750 (u_part1)     254.7 of 250 (u_part2)     misses: 2 pins on the top's side, 16 on
+                                                                      the partition's side
+``scan_out``    756.0 of 800 (u_part2)     147.0 of 200 (u_part3)     holds
+=============== ========================== ========================== =======================================
+
+Figures are ps at the slow corner in ``func``, where every worst case lies; at the fast corner and in ``shift``
+every side keeps at least 92 ps. The ``scan_in`` miss is open (README): the partition's port buffer on that pin is
+driven by the top's slow edge after up to 200 um of wire, which the partition's own constraints do not model.
 
 Power
 -----
@@ -172,7 +204,7 @@ along the M9 strap of its net beneath it (``flow/vcor_top/feeds.tcl``, 140 VDD a
 ``signoff/vcor_top.toml``), so the chip's bump map must keep that pitch over the block, with pads of at least 16 um.
 
 The specification allows a static drop of 3% per rail, split as 1.0% inside each partition and 2.0% at the top,
-because their drops add. Measured: partition 0.20% (run s3), top @@IR_TOP@@ (run @@RUN_SIGNOFF@@), each with its own
+because their drops add. Measured: partition 0.20% (run s3), top 1.22% (VDD) and 1.41% (VSS) (run t7; worst VDD on u_part1's rails, worst VSS on u_part3's), each with its own
 power from the bench's workload run and the SRAM powers below; the partitions' current at the top is their own
 run's 23.65 mW each.
 
@@ -241,4 +273,4 @@ Latencies
 ``ingress_latency`` is 5 cycles from the sample ports to every counter (all four partitions and the power counters)
 and ``snapshot_cycles`` is 3 from ``snp_in`` to ``snp_out``; the bench's ``test=latency`` run fails on any other value,
 and it passes on the RTL and, in sign-off's bench and gate-level checks, on the final netlists of both levels (runs
-s3 and @@RUN_SIGNOFF@@).
+s3 and t7).

@@ -228,13 +228,33 @@ are placement estimates. Area is the standard-cell area without taps. A record o
      - 0
      - 0 (router)
      - 7,004
-   * - `t5 <r4_top_closure_route.rst>`_
+   * - `t5 <t7_top_signoff_pass.rst>`_
      - cb2fa66
      - vcor_top
      - signoff, stopped after electrical (3 slew misses)
      - +24.3
      - 0
      - --
+     - --
+     - --
+     - --
+   * - `t7 <t7_top_signoff_pass.rst>`_
+     - cb2fa66
+     - vcor_top
+     - signoff PASS
+     - +23.8
+     - 0
+     - +10.2 (fast)
+     - 0
+     - 0
+     - 7,003
+   * - `f4 <f4_closure_own_checks.rst>`_
+     - cb2fa66
+     - both
+     - flat timing PASS, scan, targets, four-state, hand-off PASS; pin budgets open (scan_in)
+     - +27.3 (flat)
+     - 0
+     - +9.3 (fast)
      - --
      - --
      - --

@@ -19,16 +19,16 @@ vcor_top,bench_ingress_latency_max,5
 vcor_top,bench_ingress_latency_min,5
 vcor_top,bench_readout_cycles,1077
 vcor_top,bench_snapshot_cycles,3
-vcor_top,cell_area_um2,7004.99
+vcor_top,cell_area_um2,7003.49
 vcor_top,core_area_um2,73206.1
 vcor_top,die_area_um2,74400.9
 vcor_top,excepted_endpoints,0
 vcor_top,exceptions,4
-vcor_top,hold_slack_ns,0.001116
+vcor_top,hold_slack_ns,0.010189
 vcor_top,ingress_latency_spread,0
 vcor_top,period_ns,1
-vcor_top,power_mw,127.929
-vcor_top,setup_slack_ns,0.040251
+vcor_top,power_mw,129.079
+vcor_top,setup_slack_ns,0.023784
 vcor_top,synth_cells,37300
-vcor_top,timed_endpoints,35306
-vcor_top,wire_length_um,417676
+vcor_top,timed_endpoints,35648
+vcor_top,wire_length_um,421810

@@ -7,18 +7,14 @@ each), and at the end of each integration sends every count through a Van Vleck 
 32 x 32 grid indexed by the raw correlation and the pair's mean threshold) together with each receiver's
 threshold-to-sigma ratio and sign count. The top level (`vcor_top`) holds the sample ingress and broadcast, the
 power counters, the normalization pipeline with its tables, the configuration link, the 64-bit result stream and
-the three stations of a 256-bit snapshot bus. Both levels are routed to GDS and have full signoff reports. The
-partition has SIGNOFF PASS; the top fails three checks (max slew, its share of the IR drop, and one M6 rule at
-eight places), listed in `signoff/pending`. Setup and hold close at every corner in both modes, at the top and
-flat across both levels.
+the three stations of a 256-bit snapshot bus. Both levels are routed to GDS and signed off: `vcor_part` (run s3)
+and `vcor_top` (run t7) each have SIGNOFF PASS, and setup and hold close flat across both levels with at least
+9.3 ps of hold (run f4). One own check stays open: the partition's `scan_in` pins do not keep the planned 30 ps on
+each side of their budget in place (see below).
 
 The RTL is frozen at commit ab21fce (see below).
 
-![vcor_top layout of run r3 (the layout of t4): four partitions in two columns, the channels between them, the east column with the normalization pipeline and its memories, port buses by edge](runs/layout.png)
-
-The partition of run s3 is in `runs/layout_part.png`. The top is being rebuilt (run r4) with the clock balance,
-the scan order by clock leaf, the 12.5 um mesh, the partial-via fix and the slew margins of the closure pass; until
-its sign-off is recorded, the top's figures below are those of t4.
+![vcor_top layout of run r4: four partitions in two columns, the channels between them, the east column with the normalization pipeline and its memories, port buses by edge](runs/layout.png)
 
 ## Targets and results
 
@@ -29,35 +25,41 @@ SRAM powers as specified (power, IR drop, paths through the SRAMs) are estimates
 | Target | Specification | Measured | Commit, run | Status |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +36.7 ps, hold +9.3 ps over every mode and corner, DRC (three draws of windows), LVS, IR 0.20% of its 1.0% share, outline goal | 1163e15, s3 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (slack, LVS, gate-level simulation, mutants and levels among them); electrical, ir and drc (8 markers of one M6 rule) are open | bbf2df6, t4 | open |
-| Setup and hold at 1.0 GHz, top | closed at SS and FF, extracted | setup +40.3 ps, hold +1.1 ps (FF), every mode and corner | bbf2df6, t4 | met (paths through the SRAMs are estimates) |
-| Setup and hold, flat across both levels | closed | setup +45.9 ps, hold +0.4 ps (FF), both modes, slow and fast | bbf2df6, f3 | met |
-| Slew at the top | at most 0.32 ns | 48 pins over at SS, worst 0.486 ns | bbf2df6, t4 | open |
-| Partition pin budgets in all four contexts | hold | every pin holds but `scan_in` (up to 81.2 ps over 0.60 ns) and u_part3's `rd_data[8]` (37.2 ps over 0.50 ns), in `func` | bbf2df6, f3 | open |
-| Static IR drop | at most 3% (1.0% partition, 2.0% top) | partition 0.20%; top 2.28% (VDD) and 2.12% (VSS) with each partition at its own run's 23.6 mW | 71f6bea, s2; bbf2df6, t4 | open at the top |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks, LVS, DRC (152 of 759 windows), IR, electrical, gate-level simulation, mutants, levels and the outline goal among them | cb2fa66, t7 | met |
+| Setup and hold at 1.0 GHz, top | closed at SS and FF, extracted | setup +23.8 ps, hold +10.2 ps (FF), every mode and corner | cb2fa66, t7 | met (paths through the SRAMs are estimates) |
+| Setup and hold, flat across both levels | closed, hold at least +5 ps | setup +27.3 ps, hold +9.3 ps (FF) and +32.8 ps (SS), both modes | cb2fa66, f4 | met |
+| Slew at the top | at most 0.32 ns | no pin over at any corner (3 over after the route, worst 0.328 ns, fixed by threshold swaps of their drivers) | cb2fa66, t7, r4 | met |
+| Partition pin budgets in all four contexts | each side keeps 30 ps in every context, corner and mode | every pin but `scan_in`; `scan_in` at SS in `func` keeps -4.7 to 18.7 ps on the partition's side (16 pins) and 26.2 and 28.1 ps on the top's side (u_part1) | cb2fa66, f4 | open |
+| Copies' clock balance | within 15 ps of the top's port registers | -9.0 to +13.5 ps at SS, -8.7 to +8.7 at TT, -6.8 to +7.6 at FF (placement estimates, after the tree) | 01e1742, r4 | met |
+| Static IR drop | at most 3% (1.0% partition, 2.0% top) | partition 0.20%; top 1.22% (VDD) and 1.41% (VSS), each partition at its own run's 23.65 mW | 1163e15, s3; cb2fa66, t7 | met (estimate) |
+| SLVT share, each level | at most 32% | partition 9.68%, top 8.08% (routed) | cb2fa66, f4 | met |
+| Scan hold buffers at the top | the chains' order set by clock leaf | 6,421 hold buffers after the tree at a 15 ps margin (7,059 at 8 ps in r2), 171 lock-up latches; 49,737 cells at the end (50,723 in r3) | 01e1742, r4 | met |
 | Partition starting utilization | 54% | 53.98% at floorplan (die 96.66 um square) | cee3fcb, p1 | met |
-| SLVT share, each level | at most 32% | partition 9.88%, top 8.29% (routed) | dcddde2, f2 | met |
-| Scan | every chain shifts | 20 chains, 26,276 flops, on signoff's netlists | dcddde2, f2 | met |
-| Ingress to every counter | equal, at most 5 cycles | 5 and 5 (bench `test=latency`, RTL and netlists) | dcddde2, t2 | met |
-| Snapshot bus | exactly 3 cycles | 3 (bench `test=latency`) | dcddde2, t2 | met |
-| Readout after a marker, `res_ready` high | at most 1,200 cycles | 1,077 (bench `test=workload`) | dcddde2, t2 | met |
+| Scan | every chain shifts | 20 chains, 26,276 flops, through both levels' signed-off netlists, with the top's reordered chains and their latches | cb2fa66, f4 | met |
+| Ingress to every counter | equal, at most 5 cycles | 5 and 5 (bench `test=latency`, which fails on any other value; RTL and both levels' netlists in sign-off's bench and gate-level checks) | 1163e15, s3; cb2fa66, t7 | met |
+| Snapshot bus | exactly 3 cycles | 3 (bench `test=latency`, as above) | 1163e15, s3; cb2fa66, t7 | met |
+| Readout after a marker, `res_ready` high | at most 1,200 cycles | 1,077 (bench `test=workload`) | 1163e15, s3 | met |
 | Top outline | about 3:2, channels at most 12 um | 329.616 x 225.720 um (1.46), channels 10.0 and 11.9 um | dcddde2, f2 | met |
 | Partition size | about 25,000 cells | 31,167 cells after synthesis (`SHORT_W` 12) | cee3fcb, p1 | over plan |
 | Top's own logic | about 17,000 cells | 37,300 cells after synthesis | dcddde2, t2 | over plan |
-| Mutants | 26 of 30 and 14 of 20 | pass at both levels | dcddde2, t2; 71f6bea, s2 | met |
-| Coverage | 90% of lines and branches | top 100% and 99.5%; partition passes; in CI | dcddde2, t2 | met |
+| Mutants | 26 of 30 and 14 of 20 | pass at both levels; the m1 survivors stand, each with the reason no port-level test reaches it | 9fae482, m2; 1163e15, s3 | met |
+| Coverage | 90% of lines and branches | passes at both levels and in CI | 1163e15, s3; cb2fa66, t7 | met |
 
-Open, with what limits each (details in `runs/t2_top_signoff.rst`, `runs/t4_top_signoff.rst` and
-`runs/r2_top_second_route.rst`):
+Open, with what limits each:
 
-- Slew. The ECO's `repair_design` inserted BUFx2 cells that drive about 100 um each, because the new nets had no
-  wire estimate in that session; before the ECO there were 414 misses.
-- IR drop at the top. The partitions' 94 mW reach their M6 pins over M8 and M9 straps at a 25 um pitch. A scratch
-  copy of this layout with both at 12.5 um read 1.21% (VDD) and 1.40% (VSS); the grid has not been rebuilt with it.
-- DRC. The eight markers sit on one M6 strap under the grid banks, where the M5 straps stop at the banks' halo; they
-  came with the M6 pitch of 2.7 um.
-- `scan_in` budget. The top's test pins on the north edge are 110 to 200 um of wire from the partitions' test pins,
-  and u_part2's registers are clocked 47 ps before the top's reference register, which leaves 53 ps for 200 um.
+- `scan_in` budget (own check, `signoff/pending`). The partition's first scan flop now sits at its `scan_in` pin,
+  but the port buffer in front of it is driven by the top's edge after up to 200 um of wire from the north-edge
+  test ports, which the partition's own constraints (a BUFx4 driver) do not model, and 36 ps of setup and 30 ps of
+  uncertainty take the rest of its 0.25 ns. Two splits were tried (0.60 ns in f2 and f3, 0.75 ns in f4); the next
+  attempt models the top's edge on that pin in the partition's constraints or drives the pin from a repeater at
+  the partition's edge.
+- A `make signoff` from a clean checkout with an empty `build/` has not been run on these scripts: s3 and r4 were
+  built stage by stage in one build folder, and t7 and s3 are the sign-off runs of record. The release run
+  (`signoff run --release`) has not been made.
+- The tree report reads a register skew of 127 ps at the top against 60 ps in r3; read again, the flops lie
+  within 68 ps but for one register 33 ps early (`u_readout.u_norm.valid[4]`), which was not looked into.
+
+The layout picture above is the top of r4 (run t7); the partition of s3 is in `runs/layout_part.png`.
 
 ## RTL freeze
 
@@ -91,18 +93,24 @@ make ci
 
 runs the reference model's tests, the proof of the spacing counter's saturation (`make formal`),
 `signoff run --only lock,design,bench,coverage,mutants` at both levels (coverage at 90% of lines and branches
-among them), the four-state simulation, the partition's flow through global placement with the floorplan checks,
-and `signoff run --early` on both levels. `.ci/run` calls it; it took about 10 to 15 minutes on 15 cores from a clean
-checkout (commit c57bfd7). The project's own layout checks (`make check-own`: flat timing, partition pin budgets,
-scan shift, outline and utilization targets) and each one's bad-input run (`make check-own-fail`) need the routed
-databases and run from `make signoff`.
+among them), the four-state simulation, the partition's flow through global placement with the floorplan checks
+(chain members, port pairs and chain ends among them, and a chain file with one flop left out, which must fail),
+and `signoff run --early` on both levels. `.ci/run` calls it; it passed in about 12 minutes on 15 cores from a
+clean clone with an empty `HOME` at commit 7a92e12. The project's own layout checks (`make check-own`: flat timing,
+partition pin budgets on both sides, scan shift through all 20 chains, outline and utilization targets, four-state)
+and each one's bad-input run (`make check-own-fail`) need the routed databases and run from `make signoff`, as do
+`make check-power-sources` (the top's feed points in its sign-off configuration against the floorplan's) and its
+bad input.
 
 ## Building
 
 | Command | Result |
 |---|---|
 | `make part`, `make top` | both levels through detailed placement |
-| `make signoff` | every level from a clean checkout to GDS, then signoff and the project's own checks (about 4 hours on 15 cores) |
+| `make gds LEVEL=vcor_part`, `make views LEVEL=vcor_part`, `make gds LEVEL=vcor_top` | a level to GDS; the partition's views for the top (about 40 minutes for the partition on 4 threads and 3 to 4 hours for the top on 8) |
+| `make signoff` | every level from a clean checkout to GDS, the pictures, signoff of both levels and the project's own checks (about 4 to 5 hours on 15 cores) |
+| `make handoff`, `make check-handoff` | the hand-off views in `build/handoff/` from the signed-off databases (assembled GDS, flat netlist, partition abstract with pin order, budgets and Liberty, SPEF, SDC), and a check that opens each |
+| `make picture` | the layout pictures of both levels in `build/LEVEL/layout.png` (`runs/layout.png`, `runs/layout_part.png`) |
 | `python3 model/tables.py --out tests/cases` | the Van Vleck grid and inverse-error-function table |
 
 ## Contents
