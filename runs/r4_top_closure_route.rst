@@ -53,7 +53,9 @@ The balance took three forms, each judged at the tree or global route:
    Every copy is within 15 ps of the reference at every corner (placement estimates). The tree report reads a
    register skew of 127 ps here and 123 ps in the second attempt, against 60 ps in r3. The commit message of
    01e1742 and the header of ``balance.tcl`` put that rise on the shared-net taps of the second attempt; the third
-   attempt, without them, reads the same, so that cause is wrong. Read again on the third tree (rising clock
+   attempt, without them, reads the same, so that cause is wrong; the header was corrected after
+   the run (commit of this record), a change of comment only, which makes the tree stage's input stamp differ
+   from r4's. Read again on the third tree (rising clock
    arrival at the slow corner, placement estimates), the 8,288 flops lie between 413 and 481 ps but for one,
    ``u_readout.u_norm.valid[4]``, at 380 ps, and the 171 latches between 422 and 480 ps: the figure of 127 ps comes
    from that one register (and the report's midway between early and late arrival), not from a wider tree. Why that

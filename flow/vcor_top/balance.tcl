@@ -16,8 +16,8 @@
 # balance_buffers beside the pin if the copy is still early. Two earlier
 # versions of this search, on run r4's tree, first moved copies up the tree
 # and left two 22 ps late, then hung them on shared nets of the tree directly,
-# which slowed the registers below those nets and doubled the register skew
-# (60 to 123 ps). Hold is repaired after this, in the tree stage.
+# which left two copies 23 ps early at the fast corner. Hold is repaired after
+# this, in the tree stage.
 set balance_window 15.0
 set balance_corner slow
 set balance_branch BUFx12_ASAP7_75t_L

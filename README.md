@@ -65,7 +65,9 @@ The layout picture above is the top of r4 (run t7); the partition of s3 is in `r
 
 The RTL is frozen at commit ab21fce, the last commit that changed `rtl/`. The full runs of this pass (t1 to t4,
 r2, r3, f1 to f3) called for no RTL change: the only RTL-level finding, the six reserved result bits held at 0, is the
-interface document's own definition and is listed under `[[allow]]`. Later RTL changes need a reason from a
+interface document's own definition and is listed under `[[allow]]`. The closure pass (s3, r4, t7, f4) called for none either: the longest
+readout bus needs 446.5 ps of its 600 ps after the clock balance, below the 570 ps at which the plan adds a
+register stage next to each partition's readout pins. Later RTL changes need a reason from a
 report, a review or a failing test. The outline that the partition's 54% and the floorplan rules set, for the
 limits:
 
