@@ -110,7 +110,7 @@ the counters 5 cycles after the port. The power counts are read over the next 32
 and the table, so the thresholds are ready about 50 cycles after the marker. The results then leave one per cycle,
 so with ``res_ready`` high the last beat leaves about 5 + 50 + 1,056 = 1,111 cycles after the marker at the port. The
 fill of the normalization pipeline adds a little, and power beats that leave before the thresholds are ready take a
-little off, so we expect 1,100 to 1,130 cycles against the specification's limit of 1,200, a margin of 70 to 100
+little off, so the estimate is 1,100 to 1,130 cycles against the specification's limit of 1,200, a margin of 70 to 100
 cycles. These are estimates. The exact figure is the bench's ``readout_cycles`` figure. The finished bank is final
 long before the first coefficient is read.
 
@@ -118,7 +118,7 @@ Pipelines and budgets
 ---------------------
 
 The period is 1,000 ps. Setup uncertainty takes 30 ps, which leaves 970 ps, and the 5% derate takes another 45 to 50
-ps from a path that fills the cycle (5% of 900 to 970 ps of clock-to-output, logic and wire). We plan for about 25
+ps from a path that fills the cycle (5% of 900 to 970 ps of clock-to-output, logic and wire). The plan allows about 25
 simple gate levels per cycle. Hold is closed with 10 ps of uncertainty at the slow and the fast corner, and each
 SRAM input has room for about five hold buffers next to its pins. The known long paths are handled as follows:
 
