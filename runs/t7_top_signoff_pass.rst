@@ -39,7 +39,15 @@ point is on ``u_part3`` at (168.9, 167.4) um, 9.85 mV (1.41%), then ``u_ief`` at
 partitions' pins, as the scratch copy of the first pass had read (1.21% and 1.40%).
 
 The M6.AUX.3 markers of t2 and t4 are gone in the drawn windows. The deck samples windows, so two more draws of the
-drc check alone ran on the same GDS (``--only drc --seed 2`` and ``--seed 3``); their verdicts are in the README.
+drc check alone ran on the same GDS (``signoff run signoff/vcor_top.toml --only drc --seed 2 -j 2`` and
+``--seed 3``), each on 152 other windows:
+
+.. code-block:: text
+
+   seed 2: PASS  drc  3 of 3 items passed, 2519 s   (138,752 markers in the 15 rules that sign-off does not judge)
+   seed 3: PASS  drc  3 of 3 items passed, 2526 s   (138,328 markers in those rules)
+
+None of the three draws (t7, seeds 2 and 3) has an M6.AUX.3 marker; t2 and t4 had 8 in theirs.
 
 The mutant check keeps the m1 survivors (6, 10, 16, 23 and the control draw's), each listed with its reason in
 runs/m2.

@@ -25,7 +25,7 @@ SRAM powers as specified (power, IR drop, paths through the SRAMs) are estimates
 | Target | Specification | Measured | Commit, run | Status |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +36.7 ps, hold +9.3 ps over every mode and corner, DRC (three draws of windows), LVS, IR 0.20% of its 1.0% share, outline goal | 1163e15, s3 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks, LVS, DRC (152 of 759 windows), IR, electrical, gate-level simulation, mutants, levels and the outline goal among them | cb2fa66, t7 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks, LVS, DRC (152 of 759 windows, and two more draws of 152 pass), IR, electrical, gate-level simulation, mutants, levels and the outline goal among them | cb2fa66, t7 | met |
 | Setup and hold at 1.0 GHz, top | closed at SS and FF, extracted | setup +23.8 ps, hold +10.2 ps (FF), every mode and corner | cb2fa66, t7 | met (paths through the SRAMs are estimates) |
 | Setup and hold, flat across both levels | closed, hold at least +5 ps | setup +27.3 ps, hold +9.3 ps (FF) and +32.8 ps (SS), both modes | cb2fa66, f4 | met |
 | Slew at the top | at most 0.32 ns | no pin over at any corner (3 over after the route, worst 0.328 ns, fixed by threshold swaps of their drivers) | cb2fa66, t7, r4 | met |
