@@ -94,3 +94,7 @@ Hand-off views (``make handoff check-handoff check-handoff-fail`` on s3 and t7):
    PASS LEF without rd_en fails as expected
 
 ``make check-power-sources`` passes (140 VDD and 120 VSS points equal the floorplan's) and fails on its bad input.
+
+With the corner lists private to their stages' targets, ``make place LEVEL=vcor_part`` and then
+``make gds LEVEL=vcor_part`` after s3 printed nothing and rebuilt nothing (commit f31d1ca): every stage's input stamp
+is the same whichever target make is asked for.
