@@ -91,8 +91,9 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.inputs | $(SYNTH_LIB_FILES)
 	python3 scripts/check_floorplan.py cells $(BUILD_DIR)/reports/synth_stat.txt
 
 # 2. Floorplan: outline, macros, pins, taps, grid
-# (the level's scripts but its clock balance, which only the tree stage reads)
-FLOORPLAN_TCL := $(filter-out flow/$(LEVEL)/balance.tcl,$(wildcard flow/$(LEVEL)/*.tcl))
+# (the level's scripts but its repeaters and clock balance, which only global
+# placement and the tree stage read)
+FLOORPLAN_TCL := $(filter-out flow/$(LEVEL)/balance.tcl flow/$(LEVEL)/repeaters.tcl,$(wildcard flow/$(LEVEL)/*.tcl))
 $(BUILD_DIR)/2_floorplan.inputs: $(BUILD_DIR)/1_synth.v $(LEVEL_LEFS) FORCE
 	$(call stamp,$< $(COMMON_TCL) flow/floorplan.tcl $(FLOORPLAN_TCL) $(LEVEL_LEFS),$(OPENROAD_VALUES) $(CORE_UTILIZATION) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_ROW_HALO_X) $(MACRO_ROW_HALO_Y) $(TAP_CELL) $(TAP_DISTANCE) $(MAX_ROUTING_LAYER))
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.inputs
@@ -106,7 +107,7 @@ $(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/2_scan.inputs
 
 # 3g. Global placement, scan stitch, port buffers, design repair
 $(BUILD_DIR)/3_gpl.inputs: $(BUILD_DIR)/2_scan.odb FORCE
-	$(call stamp,$< $(COMMON_TCL) flow/global_place.tcl flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)/regions.tcl),$(OPENROAD_VALUES) $(PLACE_DENSITY) $(PLACE_PAD_GLOBAL) $(SCAN_CHAINS) $(PORT_BUFFER))
+	$(call stamp,$< $(COMMON_TCL) flow/global_place.tcl flow/scan_stitch.tcl $(wildcard flow/$(LEVEL)/regions.tcl flow/$(LEVEL)/repeaters.tcl),$(OPENROAD_VALUES) $(PLACE_DENSITY) $(PLACE_PAD_GLOBAL) $(SCAN_CHAINS) $(PORT_BUFFER))
 $(BUILD_DIR)/3_gpl.odb: $(BUILD_DIR)/3_gpl.inputs
 	$(call openroad,flow/global_place.tcl,3_gpl)
 

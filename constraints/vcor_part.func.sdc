@@ -53,12 +53,18 @@ set_output_delay {*}$outside -min 0 [get_ports {rd_data[*]}]
 
 # Test: chains reach top ports with no register between. scan_in leaves the
 # top 0.75 ns for up to 200 um of wire from its north-edge port; the first
-# flop of each chain sits at its pin (same section of the plan).
+# flop of each chain sits at its pin (same section of the plan). scan_in
+# changes no earlier than 40 ps after the mean clock arrival (a hold budget):
+# the top drives each pin from its north-edge port through a port buffer and
+# 120 to 235 um of repeated wire, and the top's flat hold check holds it to
+# that. At 0 ps the partition put three hold buffers (85 ps at the slow
+# corner) between each scan_in pin and its port buffer, and its side of the
+# budget kept -4.7 to 18.7 ps in place (run f4).
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 500 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_input_delay {*}$outside -max 750 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 40 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 800 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

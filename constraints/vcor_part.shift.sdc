@@ -21,6 +21,9 @@ set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 5000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+# scan_in changes no earlier than 40 ps after the mean clock arrival, as in
+# func (see vcor_part.func.sdc)
+set_input_delay {*}$outside -min 40 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 

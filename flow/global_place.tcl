@@ -22,6 +22,10 @@ source flow/scan_stitch.tcl
 
 # A buffer at every port, then slew, capacitance and fanout repair
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+# and the level's own repeaters on long port nets
+if {[file exists flow/$level/repeaters.tcl]} {
+    source flow/$level/repeaters.tcl
+}
 estimate_parasitics -placement
 repair_design -verbose
 

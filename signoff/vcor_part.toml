@@ -30,14 +30,30 @@ odb = "build/vcor_part/6_final.odb"
 gds = "build/vcor_part/6_final.gds"
 
 # Pin budgets from the plan: samples and reset 0.30 ns in, readout 0.50 ns
-# both ways, scan_in 0.60 ns and scan_out 0.80 ns, and 5.0 ns in shift
+# both ways (the SDC gives rd_data 0.60 ns out), scan_in 0.75 ns and
+# scan_out 0.80 ns, and 5.0 ns in shift. Every input may change right at the
+# mean clock arrival (0 ps) except scan_in, which the top holds to 40 ps or
+# later (a hold budget: the top drives each scan_in pin through 120 to 235 um
+# of repeated wire from its north-edge port, and the top's flat hold check
+# holds it to that). The first entry of each mode binds every port; the named
+# ones after it bring the other inputs' hold budget back to 0 ps.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.30]
+input_ns = [0.04, 0.30]
 output_ns = [0.0, 0.50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.30]
 
 [[timing.port]]
 name = "rd_*"
@@ -46,9 +62,19 @@ input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]
 
 [[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.60]
+input_ns = [0.04, 0.60]
 
 [[timing.port]]
 name = "scan_out*"
@@ -58,10 +84,35 @@ output_ns = [0.0, 0.80]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [0.04, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rd_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
 
 # The partition has no clock gate: its counters and sweep are never gated, so
 # test_mode reaches nothing inside it. The pin keeps the partition's test
