@@ -138,13 +138,16 @@ fail-flat: check-layout-files
 	  python3 scripts/flat_timing.py judge --out $(FAIL_DIR)/flat --corners slow --modes func)
 
 # Each bad table misses on one side of one pin only, by the margin alone: u_part1's smp_data[17] on the top's side,
-# u_part2's rd_data[5] on the partition's side; any other failure line means the table or the check is wrong
+# u_part2's rd_data[5] on the partition's side, u_part3's scan_in[2] before its hold budget; any other failure line
+# means the table or the check is wrong
 fail-budgets:
 	@$(call expect_failure,budgets_top,FAIL pin budget func slow u_part1 smp top side: input smp_data\[17\],\
 	  python3 scripts/pin_budgets.py tests/cases/pin_budgets_late.tsv --modes func --corners slow)
 	@$(call expect_failure,budgets_partition,FAIL pin budget func slow u_part2 rd_data partition side: output rd_data\[5\],\
 	  python3 scripts/pin_budgets.py tests/cases/pin_budgets_inside.tsv --modes func --corners slow)
-	@for case in budgets_top budgets_partition; do \
+	@$(call expect_failure,budgets_hold,FAIL pin budget func fast u_part3 scan_in hold: input scan_in\[2\],\
+	  python3 scripts/pin_budgets.py tests/cases/pin_budgets_early.tsv --modes func --corners fast)
+	@for case in budgets_top budgets_partition budgets_hold; do \
 	  lines=$$(grep -c '^FAIL pin budget ' $(FAIL_DIR)/$$case.log); \
 	  [ "$$lines" -eq 1 ] || { echo "FAIL $$case: $$lines failure lines, expected 1; see $(FAIL_DIR)/$$case.log"; exit 1; }; \
 	done

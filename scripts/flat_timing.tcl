@@ -152,9 +152,11 @@ proc ::flat::loaded_unannotated {report} {
 proc ::flat::pin_times {pin} {
     set arrival {}
     set required {}
+    set earliest {}
     foreach edge {rise fall} {
         set time [get_property $pin arrival_max_$edge]
         set slack [get_property $pin slack_max_$edge]
+        set early [get_property $pin arrival_min_$edge]
         # OpenSTA reports ps here; unreached pins give huge magnitudes
         if {abs($time) < 1e9} {
             lappend arrival $time
@@ -162,8 +164,11 @@ proc ::flat::pin_times {pin} {
                 lappend required [expr {$time + $slack}]
             }
         }
+        if {abs($early) < 1e9} {
+            lappend earliest $early
+        }
     }
-    return [list $arrival $required]
+    return [list $arrival $required $earliest]
 }
 
 proc ::flat::run {} {
@@ -293,10 +298,11 @@ proc ::flat::run {} {
         note registers.$copy $count
     }
 
-    # Partition pins: the arrival at each input's first load inside the copy,
-    # and the required time at each output's driver inside the copy (ps)
+    # Partition pins: the latest and the earliest arrival at each input's first
+    # load inside the copy, and the required time at each output's driver
+    # inside the copy (ps)
     set table [open $prefix.pins.tsv.new w]
-    puts $table [join {mode corner copy pin direction state arrival_ps required_ps mean_ps period_ps} \t]
+    puts $table [join {mode corner copy pin direction state arrival_ps required_ps mean_ps period_ps min_arrival_ps} \t]
     set pins 0
     foreach copy $copies {
         set mean_ps [expr {[dict get $means $copy] * 1e12}]
@@ -316,6 +322,7 @@ proc ::flat::run {} {
             set state timed
             set arrival {}
             set required {}
+            set earliest {}
             set clocked 0
             foreach leaf $ends {
                 if {[sta::is_clock $leaf]} {
@@ -332,9 +339,10 @@ proc ::flat::run {} {
                         set state constant
                         continue
                     }
-                    lassign [pin_times $leaf] leaf_arrival leaf_required
+                    lassign [pin_times $leaf] leaf_arrival leaf_required leaf_earliest
                     lappend arrival {*}$leaf_arrival
                     lappend required {*}$leaf_required
+                    lappend earliest {*}$leaf_earliest
                 }
                 if {$state eq "timed" && ![llength $arrival]} {
                     set state unreached
@@ -348,8 +356,12 @@ proc ::flat::run {} {
             if {[llength $required]} {
                 set required_text [format %.2f [tcl::mathfunc::min {*}$required]]
             }
+            set earliest_text -
+            if {$direction eq "input" && [llength $earliest]} {
+                set earliest_text [format %.2f [tcl::mathfunc::min {*}$earliest]]
+            }
             puts $table [join [list $mode $corner $copy $name $direction $state $arrival_text $required_text \
-                [format %.2f $mean_ps] [format %.2f $period]] \t]
+                [format %.2f $mean_ps] [format %.2f $period] $earliest_text] \t]
             incr pins
         }
     }

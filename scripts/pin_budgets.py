@@ -31,10 +31,18 @@ slack:
 
 A capturing register clocked before the copy's mean therefore counts against the partition's side of an input, and a
 launching register clocked after it against the partition's side of an output. scan_en and test_mode are held by
-case analysis in both modes and clk is the clock; they have no budget here. Prints the worst pin of each mode,
-corner, copy, pin group and side with its margin and a line for each pin and side that keeps less than MARGIN_PS,
-and fails on any such pin, on a missing or unreadable table or row, on a pin missing or repeated, on a period other
-than the mode's, and on a budgeted pin that lacks the timing of either side. Lines that begin with # are comments.
+case analysis in both modes and clk is the clock; they have no budget here.
+
+Hold budgets: the partition's constraints let scan_in change no earlier than 40 ps after the copy's mean clock arrival
+in both modes (every other input from 0 ps), so the top's side of each scan_in pin must keep its earliest arrival
+(min_arrival_ps, at the same first load) at least that late in every copy, corner and mode. The hold budget is the
+bound itself, with no margin: the partition's own hold repair keeps its margin on the inside.
+
+Prints the worst pin of each mode, corner, copy, pin group and side (and hold, where the group has a hold budget) with
+its margin and a line for each pin and side that keeps less than MARGIN_PS or arrives before its hold budget, and
+fails on any such pin, on a missing or unreadable table or row, on a pin missing or repeated, on a period other than
+the mode's, and on a budgeted pin that lacks the timing of either side or, with a hold budget, its earliest arrival.
+Lines that begin with # are comments.
 """
 
 import argparse
@@ -42,7 +50,8 @@ import sys
 from pathlib import Path
 
 COPIES = ["u_part0", "u_part1", "u_part2", "u_part3"]
-HEADER = ["mode", "corner", "copy", "pin", "direction", "state", "arrival_ps", "required_ps", "mean_ps", "period_ps"]
+HEADER = ["mode", "corner", "copy", "pin", "direction", "state", "arrival_ps", "required_ps", "mean_ps", "period_ps",
+          "min_arrival_ps"]
 SIDES = ["top", "partition"]
 
 # Each side of every budgeted pin keeps at least this much in every copy, corner and mode, measured on the routed
@@ -72,6 +81,9 @@ GROUPS = [
 ]
 UNBUDGETED = {"clk": "clock", "scan_en": "constant", "test_mode": "constant"}
 
+# Hold budgets (ps after the copy's mean clock arrival, both modes) by pin group: the partition SDC's -min input delay
+HOLD_BUDGETS = {"scan_in": 40.0}
+
 
 class CannotRun(Exception):
     pass
@@ -99,7 +111,7 @@ def read_table(path):
             raise CannotRun(f"{path}: cannot read {line!r}")
         row = dict(zip(HEADER, fields))
         try:
-            for key in ("arrival_ps", "required_ps"):
+            for key in ("arrival_ps", "required_ps", "min_arrival_ps"):
                 row[key] = None if row[key] == "-" else float(row[key])
             row["mean_ps"] = float(row["mean_ps"])
             row["period_ps"] = float(row["period_ps"])
@@ -192,7 +204,19 @@ def check(rows, modes, corners):
                                                 f"{MARGIN_PS:.0f} ps")
                             if side not in worst or margin < worst[side][2]:
                                 worst[side] = (used, allowed, margin, row["pin"])
-                    for side in SIDES:
+                        if name in HOLD_BUDGETS:
+                            hold_budget = HOLD_BUDGETS[name]
+                            if row["min_arrival_ps"] is None:
+                                failures.append(f"{label} hold: {row['pin']} has no earliest arrival, so its hold "
+                                                f"budget cannot be judged")
+                                continue
+                            early = row["min_arrival_ps"] - row["mean_ps"]
+                            if early < hold_budget:
+                                failures.append(f"{label} hold: input {row['pin']} arrives {early:.1f} ps after the "
+                                                f"copy's mean clock, earlier than its {hold_budget:.0f} ps hold budget")
+                            if "hold" not in worst or early - hold_budget < worst["hold"][2]:
+                                worst["hold"] = (early, hold_budget, early - hold_budget, row["pin"])
+                    for side in SIDES + ["hold"]:
                         if side in worst:
                             results.append((mode, corner, copy, name, side, direction) + worst[side])
     return results, failures
@@ -217,17 +241,21 @@ def main():
     print(f"{'mode':5} {'corner':6} {'copy':7} {'group':8} {'side':9} {'dir':6} {'used_ps':>9} {'allowed_ps':>10} "
           f"{'margin_ps':>9}  pin")
     for mode, corner, copy, name, side, direction, used, allowed, margin, pin in results:
-        flag = "" if margin >= MARGIN_PS else "  <"
+        # The hold line gives the earliest arrival and the hold budget; its margin must not be negative
+        flag = "" if margin >= (0.0 if side == "hold" else MARGIN_PS) else "  <"
         print(f"{mode:5} {corner:6} {copy:7} {name:8} {side:9} {direction:6} {used:9.1f} {allowed:10.0f} "
               f"{margin:9.1f}  {pin}{flag}")
     for failure in failures:
         print(f"FAIL pin budget {failure}")
     if failures:
         print(f"FAIL pin budgets: {len(failures)} {'failure' if len(failures) == 1 else 'failures'}; each side "
-              f"must keep at least {MARGIN_PS:.0f} ps")
+              f"must keep at least {MARGIN_PS:.0f} ps, and each input with a hold budget arrive no earlier")
         return 1
-    print(f"PASS pin budgets: both sides of {len(results) // len(SIDES)} groups of four copies keep at least "
-          f"{MARGIN_PS:.0f} ps in {', '.join(args.modes)} at {', '.join(args.corners)}")
+    sides = [result for result in results if result[4] in SIDES]
+    holds = [result for result in results if result[4] == "hold"]
+    print(f"PASS pin budgets: both sides of {len(sides) // len(SIDES)} groups of four copies keep at least "
+          f"{MARGIN_PS:.0f} ps, and {len(holds)} groups keep their hold budgets, in {', '.join(args.modes)} at "
+          f"{', '.join(args.corners)}")
     return 0
 
 
