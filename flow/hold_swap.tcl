@@ -1,4 +1,4 @@
-# Hold and slew repair on the routed database without new wires. The launching flop
+# Hold, slew and setup repair on the routed database without new wires. The launching flop
 # of a path that misses hold is swapped for the slower threshold flavour of
 # the same cell (LVT to RVT, SLVT to LVT), which has the same footprint and
 # pins, while every setup path through it keeps the flow's margin. The swaps
@@ -183,6 +183,86 @@ dict for {pin_name slack} $slew_before {
 set slew_after [slew_violations $report_dir/5_swap_slew_after.rpt]
 puts "Slew swaps: [dict size $slew_swapped], max-slew misses [dict size $slew_before] before and [dict size $slew_after] after"
 
+# Setup misses left on the extracted wires: along the worst path to each
+# endpoint under setup_target at the slow corner, the cell with the longest
+# stage delay that has a faster threshold flavour of the same footprint is
+# swapped (RVT to LVT, LVT to SLVT), one at a time, while the endpoint's slack
+# improves and hold through the cell keeps setup_hold_floor at every corner.
+# The routed top of run v1 ended the post-route ECO's second detailed route at
+# -12.5 ps on the FIFO's entry selects (a high-fanout select behind
+# u_readout.power_valid), which no stage after the ECO repaired.
+set setup_target 10.0
+set setup_hold_floor 10.0
+set setup_rounds 12
+
+proc setup_path_to {end} {
+    return [lindex [find_timing_paths -to $end -path_delay max -scenes slow] 0]
+}
+
+set setup_ends {}
+foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_target \
+        -group_path_count 2000 -endpoint_path_count 1] {
+    lappend setup_ends [get_full_name [get_property $path endpoint]]
+}
+set setup_swapped {}
+set setup_before [llength $setup_ends]
+foreach end_name $setup_ends {
+    set end [get_pins $end_name]
+    set start_slack ""
+    set tried {}
+    # Path objects go stale after a swap or another query: each round asks again
+    for {set round 0} {$round < $setup_rounds} {incr round} {
+        set path [setup_path_to $end]
+        if {$path eq ""} break
+        set slack [get_property $path slack]
+        if {$start_slack eq ""} {
+            set start_slack $slack
+        }
+        if {$slack >= $setup_target} break
+        # Stage delays along the path; the candidate with the longest one
+        set best ""
+        set best_delay -1
+        set previous ""
+        foreach point [get_property $path points] {
+            set point_pin [get_property $point pin]
+            set time [get_property $point arrival]
+            if {$previous ne "" && [get_property $point_pin direction] eq "output" && ![get_property $point_pin is_port]} {
+                set inst [get_cells -of_objects $point_pin]
+                set inst_name [get_full_name $inst]
+                if {[lsearch -exact $tried $inst_name] < 0 && [faster_flavour [get_property $inst ref_name]] ne "" \
+                        && $time - $previous > $best_delay} {
+                    set best $inst_name
+                    set best_delay [expr {$time - $previous}]
+                }
+            }
+            set previous $time
+        }
+        if {$best eq ""} break
+        lappend tried $best
+        set inst [get_cells $best]
+        set master [get_property $inst ref_name]
+        set faster [faster_flavour $master]
+        replace_cell $inst $faster
+        set new_slack [get_property [setup_path_to $end] slack]
+        set hold_after [worst_hold_through $inst]
+        if {$new_slack <= $slack || $hold_after < $setup_hold_floor} {
+            replace_cell $inst $master
+            puts "kept $best ($master) for setup at $end_name: slack [format %.1f $slack] to [format %.1f $new_slack] ps, hold through it [format %.1f $hold_after] ps"
+            continue
+        }
+        dict set setup_swapped $best $faster
+        lappend swap_list [list $best $faster]
+        puts "swapped $best $master -> $faster for setup at $end_name: slack [format %.1f $slack] to [format %.1f $new_slack] ps, hold through it [format %.1f $hold_after] ps"
+    }
+    set final_path [setup_path_to $end]
+    if {$final_path ne "" && $start_slack ne ""} {
+        puts "setup at $end_name: [format %.1f $start_slack] to [format %.1f [get_property $final_path slack]] ps"
+    }
+}
+set setup_after [llength [find_timing_paths -path_delay max -scenes slow -slack_max $setup_target \
+    -group_path_count 2000 -endpoint_path_count 1]]
+puts "Setup swaps: [dict size $setup_swapped], endpoints under [format %.0f $setup_target] ps: $setup_before before and $setup_after after"
+
 # Worst slacks after the swaps, by corner
 set out [open $report_dir/5_swap.txt w]
 foreach name $::env(FLOW_CORNERS) {
@@ -194,6 +274,9 @@ puts $out "hold_swaps [llength $swapped]"
 puts $out "slew_swaps [dict size $slew_swapped]"
 puts $out "max_slew_misses_before [dict size $slew_before]"
 puts $out "max_slew_misses_after [dict size $slew_after]"
+puts $out "setup_swaps [dict size $setup_swapped]"
+puts $out "setup_endpoints_under_target_before $setup_before"
+puts $out "setup_endpoints_under_target_after $setup_after"
 foreach inst_name $swapped {
     puts $out "swapped $inst_name"
 }
