@@ -161,6 +161,20 @@ any copy's bus needs more than 570 ps, the 0.60 ns less the top's 30 ps, each bu
 partition's readout pins, which adds one cycle to the readout (1,077 of the 1,200 cycles so far), rather than a wider
 split.
 
+The 0.75 ns split alone did not hold ``scan_in`` (run f4): the partition's side kept -4.7 to 18.7 ps of its 0.25 ns
+and u_part1's top side 26.2 ps. The flat paths showed two causes. The partition's hold repair, given a minimum input
+delay of 0 ps, put three hold buffers between each ``scan_in`` pin and its port buffer, 85 ps at the slow corner,
+although the top's 120 to 235 um of wire from its north-edge ports already delays each pin by more than the first
+flop's hold needs. And the top drove u_part1's pins through a BUFx2 port buffer and 124 um of wire with no repeater:
+180 ps from port to pin, with a 268 ps edge at the pin that slowed the partition's first buffer from 27 to 88 ps.
+So ``scan_in`` now has a hold budget: the partition's constraints let it change no earlier than 40 ps after the copy's
+mean clock arrival in both modes (every other input from 0 ps), and its ``scan_in`` paths need no hold buffer. The
+top puts a repeater at least every 100 um on each of the 16 nets from its test ports to the partitions' ``scan_in``
+pins at placement (``flow/vcor_top/repeaters.tcl``), and its post-route pin-budget repair aims 55 ps below each
+budget: the 30 ps margin plus up to 24 ps by which its own estimate of a copy's clock has read off the flat timing.
+The pin-budget check holds the top to the hold budget: each ``scan_in`` pin's earliest arrival must come at least
+40 ps after the copy's mean clock in every copy, corner and mode.
+
 The top's port budgets come from the specification's limits: ``smp_*`` 0.45 ns in, ``snp_in_*`` 0.40 ns in,
 ``snp_out_*`` 0.40 ns out, ``cfg_*`` 0.35 ns both ways, ``res_*`` 0.50 ns both ways, and 0.50 ns for every other port.
 In ``shift`` every port has 4.0 ns of the 10 ns period. Ports are driven by BUFx4_ASAP7_75t_R, and outputs carry 4 fF.

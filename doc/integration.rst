@@ -172,6 +172,13 @@ to 200 um of wire from the partitions' pins, and u_part3's ``rd_data[8]`` took 5
 registered data and the first scan flop needed far less. The split moved that room to the top. The partition's
 outputs to the top carry 20 fF in its constraints (the top's wire), and its repair aims 30 ps above zero.
 
+Hold budgets: every partition input may change right at the copy's mean clock arrival (a minimum input delay of
+0 ps), except ``scan_in``, which must change no earlier than 40 ps after it, in both modes. The partition is closed
+against that, with no hold buffer on its ``scan_in`` paths; the top meets it with its port buffer and 120 to 235 um
+of repeated wire from each north-edge test port (a repeater at least every 100 um, ``flow/vcor_top/repeaters.tcl``),
+and the pin-budget check holds each ``scan_in`` pin's earliest arrival in place to 40 ps or later in every copy,
+corner and mode. A chip that drives the partition's ``scan_in`` pins some other way must keep that bound.
+
 Measured on the routed views after the balance (run f4, ``make check-budgets`` on sign-off's netlists and
 SPEF of both levels, the worst pin of each group, ps used of the side's share):
 

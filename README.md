@@ -47,15 +47,19 @@ SRAM powers as specified (power, IR drop, paths through the SRAMs) are estimates
 
 Open, with what limits each:
 
-- `scan_in` budget (own check, `signoff/pending`). The partition's first scan flop now sits at its `scan_in` pin,
-  but the port buffer in front of it is driven by the top's edge after up to 200 um of wire from the north-edge
-  test ports, which the partition's own constraints (a BUFx4 driver) do not model, and 36 ps of setup and 30 ps of
-  uncertainty take the rest of its 0.25 ns. Two splits were tried (0.60 ns in f2 and f3, 0.75 ns in f4); the next
-  attempt models the top's edge on that pin in the partition's constraints or drives the pin from a repeater at
-  the partition's edge.
-- A `make signoff` from a clean checkout with an empty `build/` has not been run on these scripts: s3 and r4 were
-  built stage by stage in one build folder, and t7 and s3 are the sign-off runs of record. The release run
-  (`signoff run --release`) has not been made.
+- `scan_in` budget (own check, `signoff/pending`), third attempt at 3de7e31 (run v1, in progress): the partition
+  now has a 40 ps hold budget on `scan_in` instead of three hold buffers (its side alone keeps 144 ps of 0.25 ns at
+  SS, against 62 ps in s3), and the top has repeaters on its 16 `scan_in` nets into the partitions. The top's
+  post-route repair estimated the east copies' top side at up to 739 ps of 0.75 ns after it (the two repeaters on
+  each already buffered east net added delay), so the top's side at u_part2 is expected to stay short of 30 ps; the
+  flat figures come with v1's own checks. Earlier attempts: 0.60 ns split (f2, f3), 0.75 ns split with the first
+  flop at the pin (f4).
+- Release run v1: a fresh clone at 3de7e31 with an empty `build/` built both levels to GDS with `make signoff`;
+  sign-off then stopped at once, because signoff does not take `--record` with `--release`. The partition's
+  databases of that build signed off under the release bars by hand (SIGNOFF PASS, 28 checks, setup +36.7 ps,
+  hold +8.8 ps; drc draws with seeds 2 and 3 pass). The top's flow ended at -12.5 ps of setup at SS, which the
+  swap stage now repairs by threshold swaps (44b1717, four cells, +11.4 ps); `make signoff` was started again on
+  that clone at 44b1717 and reran only the top's swap stage onwards. Its verdicts are not in yet.
 - The tree report reads a register skew of 127 ps at the top against 60 ps in r3; read again, the flops lie
   within 68 ps but for one register 33 ps early (`u_readout.u_norm.valid[4]`), which was not looked into.
 
