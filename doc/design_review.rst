@@ -158,7 +158,11 @@ signed-off databases of the first full pass and of the plan's changes that follo
        ``scripts/pin_budgets.py``; the partition's outputs carry 20 fF and its repair aims 30 ps above zero.
      - ``make check-budgets`` on sign-off's views, run f4: every pin but ``scan_in`` keeps 30 ps on both sides in
        every context, corner and mode; ``scan_in`` misses at the slow corner in ``func`` (partition's side down to
-       -4.7 ps, top's side 26.2 ps at u_part1), open. Copies balanced within 13.5 ps (run r4)
+       -4.7 ps, top's side 26.2 ps at u_part1). Run v1, with a 40 ps hold budget on ``scan_in`` and repeaters on
+       the top's ``scan_in`` nets: the partition's side keeps 109.5 ps or more, u_part0, u_part1 and u_part3 keep
+       34.2 ps or more on the top's side, but u_part2's top side keeps -10.2 to 27.0 ps, u_part3's ``scan_out[2]``
+       24.5 ps, and u_part1's and u_part3's ``scan_in`` arrive 27.4 to 39.8 ps after the mean clock at FF, inside
+       the hold budget. Open after three attempts (``signoff/pending``). Copies balanced within 6.7 ps (v1)
    * - L3. The post-route ECO made the slew misses it was meant to remove: its repair sized new nets with no wire
        estimate (EST-0027), and 414 misses had reached the routed database before it.
      - serious

@@ -12,13 +12,15 @@ not. Figures that rest on the SRAMs' typical-only views or on the SRAM powers as
 What is signed off
 ------------------
 
-Both levels have SIGNOFF PASS from the project's sign-off: ``vcor_part`` in run s3 (setup +36.7 ps, hold +9.3
-ps, drop 0.20%) and ``vcor_top`` in run t7 (setup +23.8 ps, hold +10.2 ps, drop 1.41%, LVS and DRC of the
-assembled layout). Flat timing across both levels, with each copy's parasitics by instance path, closes at both
-corners in both modes (run f4: setup +27.3 ps, hold +9.3 ps). Not closed: the partition's ``scan_in`` pins keep
-less than the planned 30 ps on each side of their budget at the slow corner in ``func`` (below); this is a margin
-of the plan between the two levels, not a timing failure, since flat timing passes. A ``make signoff`` from a clean
-checkout and the release run have not been made yet; the DRC deck samples windows (152 of the top's 759 in t7).
+Both levels have SIGNOFF PASS from the project's sign-off under its release bars, in the release run v1
+(release 1.0, commit 44b1717): ``vcor_part`` (setup +36.7 ps, hold +8.8 ps, drop 0.20%) and ``vcor_top`` (setup
++14.9 ps, hold +12.7 ps, drop 1.41%, LVS and DRC of the assembled layout). Flat timing across both levels, with each
+copy's parasitics by instance path, closes at both corners in both modes (v1: setup +14.9 ps, hold +8.8 ps). Not
+closed: the partition pin budgets, where u_part2's ``scan_in`` and u_part3's ``scan_out[2]`` keep less than the
+planned 30 ps on the top's side at the slow corner in ``func``, and u_part1's and u_part3's ``scan_in`` arrive
+before the 40 ps hold budget at the fast corner (below); these are margins of the plan between the two levels, not
+timing failures, since flat timing passes. The DRC deck samples windows (152 of the top's 759 and 36 of the
+partition's 100 in each draw; v1 adds two more draws at each level).
 
 Hand-off views
 --------------
@@ -179,26 +181,29 @@ of repeated wire from each north-edge test port (a repeater at least every 100 u
 and the pin-budget check holds each ``scan_in`` pin's earliest arrival in place to 40 ps or later in every copy,
 corner and mode. A chip that drives the partition's ``scan_in`` pins some other way must keep that bound.
 
-Measured on the routed views after the balance (run f4, ``make check-budgets`` on sign-off's netlists and
+Measured on the routed views after the balance (run v1, ``make check-budgets`` on sign-off's netlists and
 SPEF of both levels, the worst pin of each group, ps used of the side's share):
 
 =============== ========================== ========================== =======================================
 Group           Top's side, worst          Partition's side, worst    Verdict (30 ps each side)
 =============== ========================== ========================== =======================================
-``smp_*``       219.8 of 300 (u_part1)     226.4 of 700 (u_part2)     holds
-``rst_n``       157.0 of 300 (u_part1)     224.5 of 700 (u_part2)     holds
-``rd_en``,      276.8 of 500 (u_part1)     223.4 of 500 (u_part0)     holds
+``smp_*``       197.8 of 300 (u_part2)     215.4 of 700 (u_part2)     holds
+``rst_n``       134.7 of 300 (u_part1)     226.3 of 700 (u_part0)     holds
+``rd_en``,      304.3 of 500 (u_part0)     230.3 of 500 (u_part1)     holds
 ``rd_addr``
-``rd_data``     446.5 of 600 (u_part3)     197.1 of 400 (u_part1)     holds; no bus needs the register stage
+``rd_data``     498.3 of 600 (u_part3)     198.8 of 400 (u_part3)     holds; no bus needs the register stage
                                                                       (above 570 ps)
-``scan_in``     723.8 of 750 (u_part1)     254.7 of 250 (u_part2)     misses: 2 pins on the top's side, 16 on
-                                                                      the partition's side
-``scan_out``    756.0 of 800 (u_part2)     147.0 of 200 (u_part3)     holds
+``scan_in``     760.2 of 750 (u_part2)     140.5 of 250 (u_part1)     misses on the top's side at u_part2
+                                                                      (4 pins); the partition's side holds
+``scan_out``    775.5 of 800 (u_part3)     142.9 of 200 (u_part3)     misses on the top's side at u_part3
+                                                                      (``scan_out[2]``)
 =============== ========================== ========================== =======================================
 
-Figures are ps at the slow corner in ``func``, where every worst case lies; at the fast corner and in ``shift``
-every side keeps at least 92 ps. The ``scan_in`` miss is open (README): the partition's port buffer on that pin is
-driven by the top's slow edge after up to 200 um of wire, which the partition's own constraints do not model.
+Figures are ps at the slow corner in ``func``, where every worst case lies. The hold budget of ``scan_in`` misses
+at the fast corner in both modes: u_part1's pins arrive 27.4 and 33.5 ps and u_part3's 28.2 to 39.8 ps after the
+copy's mean clock, against 40 ps; the flat hold on those paths still passes (+8.8 ps is the design's worst hold).
+Three attempts have missed (README): the east copies' ``scan_in`` nets gained two repeaters each in v1 on top of the
+buffering they had, which cost the top's side more than it gained.
 
 Power
 -----

@@ -258,3 +258,43 @@ are placement estimates. Area is the standard-cell area without taps. A record o
      - --
      - --
      - --
+   * - `v1 <v1_release.rst>`_
+     - 3de7e31
+     - vcor_top
+     - flow to GDS from an empty build; final report setup -12.5 ps (SS), so not signed off
+     - -12.5
+     - -338.7
+     - +12.7 (fast)
+     - 0
+     - 0
+     - 6,987
+   * - `v1 <v1_release.rst>`_
+     - 3de7e31
+     - vcor_part
+     - flow from an empty build; signoff PASS under the release bars (29 checks)
+     - +36.7
+     - 0
+     - +8.8 (fast)
+     - 0
+     - 0
+     - 4,480
+   * - `v1 <v1_release.rst>`_
+     - 44b1717
+     - vcor_top
+     - swap stage with setup swaps, then signoff PASS under the release bars (30 checks); release 1.0
+     - +14.9
+     - 0
+     - +12.7 (fast)
+     - 0
+     - 0
+     - 6,987
+   * - `v1 <v1_release.rst>`_
+     - 44b1717
+     - both
+     - own checks: flat timing PASS; pin budgets open (scan_in, one scan_out)
+     - +14.9 (flat)
+     - 0
+     - +8.8 (fast)
+     - --
+     - --
+     - --

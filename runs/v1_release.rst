@@ -1,5 +1,5 @@
 v1: release 1.0, ``make signoff`` from a clean clone
-===================================================
+====================================================
 
 A fresh clone of main at commit 3de7e31, with ``build/`` a link to an empty folder under ``/var/cache``, built and
 signed off by one command::
