@@ -15,7 +15,139 @@ one's bad inputs. The release bars apply: nothing may be open. Commit 3de7e31 ca
 Verdicts
 --------
 
-The third ``make signoff`` was running when this record was first written; its verdicts follow when it ends.
+The third ``make signoff`` (at 44b1717, ``SIGNOFF_ARGS="-j 8 --release"``) rebuilt the top's swap stage onwards and
+signed off both levels under the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS vcor_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... die_area_um2=9343.2 cell_area_um2=4479.5 wire_length_um=1.2564e+05 power_mw=23.647
+            setup_slack_ns=0.036692 hold_slack_ns=0.00882 timed_endpoints=18228 exceptions=4
+   PASS power sources VDD: 140 points equal the floorplan's
+   PASS power sources VSS: 120 points equal the floorplan's
+   SIGNOFF PASS vcor_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: ... synth_cells=37300 die_area_um2=74401 cell_area_um2=6987.3 wire_length_um=4.2127e+05
+            power_mw=128.96 setup_slack_ns=0.014905 hold_slack_ns=0.012657
+
+Top items read from ``report.json``:
+
+.. code-block:: text
+
+   slack setup/func/SS      0.014905 ns, u_readout.power_valid$_SDFF_PP0_/QN to u_readout.u_fifo.entry[133]$_DFF_P_/D
+   slack hold/func/FF       0.012657 ns, u_power.magnitude_count[799]$_SDFF_PP0_/QN to u_power.magnitude_count[798]$_SDFF_PP0_/SI
+   ir drop/VDD              1.2169 % (at most 2), 8.52 mV at u_part1
+   ir drop/VSS              1.4076 % (at most 2), 9.85 mV at u_part3
+   electrical slew/func/SS  0 pins over; worst snp_data_station2[173]$_DFF_P_/D 0.3176 ns (at most 0.32)
+   clocks port_skew/func/SS 0.048699 ns (at most 0.05), data_s1[48]$_DFF_P_/CLK at 0.3912, mean 0.4399
+   clocks slew/func/TT      54.761 ps (at most 60)
+   mutants all              86.667 % (at least 85), 26 of 30 caught
+   mutants control          85 % (at least 70), 17 of 20 caught (1 set aside)
+   record                   19 of 19 figures within 2% of runs/signoff.csv (setup 0.014905 against 0.023784 ns)
+   drc                      152 of 759 windows, 0 judged markers
+
+``runs/signoff.csv`` was not written again: signoff refuses ``--record`` in a release run, and every recorded figure
+lies within its 2% of the record. The port-register skew at the top, 48.7 ps at SS, is 1.3 ps inside signoff's bar.
+
+Both levels' gate-level runs of ``test=latency`` (signoff's gatesim, on the synthesized and the final netlist, from
+all four starts) print ``FIGURE ingress_latency_min 5``, ``FIGURE ingress_latency_max 5`` and ``FIGURE
+snapshot_cycles 3`` in every log.
+
+Two more drc draws of each level on the same GDS (``signoff run ... --only drc --seed N``):
+
+.. code-block:: text
+
+   vcor_part  seed 2  PASS, 36 of 100 windows, 0 judged markers
+   vcor_part  seed 3  PASS, 36 of 100 windows, 0 judged markers
+   vcor_top   seed 2  PASS, 152 of 759 windows, 0 judged markers (2,400 s at -j 2)
+   vcor_top   seed 3  PASS, 152 of 759 windows, 0 judged markers (2,380 s at -j 2)
+
+No M6.AUX.3 marker in any of the six draws.
+
+The project's own checks (``make check-own`` and ``make check-own-fail`` inside ``make signoff``):
+
+.. code-block:: text
+
+   FOUR-STATE PASS: 5596 cycles after a 8-cycle reset, 2112 result beats, 2796 snapshot beats
+   targets: 8 of 8 met        (partition 53.98% at floorplan, SLVT 9.68% and 8.14%, top 329.6 x 225.7 um,
+                               ratio 1.460, channels 10.044 and 11.880 um)
+   flat_setup_wns_ns.func.slow 0.0149     flat_hold_wns_ns.func.slow 0.0328
+   flat_setup_wns_ns.func.fast 0.1995     flat_hold_wns_ns.func.fast 0.0088
+   flat_setup_wns_ns.shift.slow 4.5820    flat_hold_wns_ns.shift.fast 0.0088
+   flat_unannotated_drivers 0 in every mode and corner
+   PASS flat timing: no negative setup or hold slack in func, shift at slow, fast
+   FAIL pin budgets: 17 failures; each side must keep at least 30 ps, and each input with a hold budget arrive no earlier
+   SCAN PASS: 4 chains, 4497 flops, 1189 cycles, 4760 bits checked, 4 capture edges         (partition)
+   SCAN PASS: 20 chains, 26276 flops, 2136 cycles, 42740 bits checked, 4 capture edges      (top and four copies)
+   check-own: failed: check-budgets
+   PASS flat fails as expected: FAIL flat timing func.slow: setup WNS -0.6551 ns, TNS -5338.2487 ns, 23427 endpoints
+   PASS budgets_top, budgets_partition, budgets_hold fail as expected
+   PASS four_state_reset, four_state_copy, scan_swap, scan_cut, scan_control, targets fail as expected
+   check-own-fail: all 8 bad inputs failed as expected
+
+``make signoff`` therefore ends with status 2: both sign-offs pass and every own check but the pin budgets passes.
+
+Pin budgets, both sides and the ``scan_in`` hold budget, worst pin of each group over the four copies (SS,
+``func``; hold at FF), ps used of the side's share:
+
+.. code-block:: text
+
+   group     top side                  partition side            scan_in hold (earliest arrival, budget 40)
+   smp       197.8 of 300 (u_part2)    215.4 of 700 (u_part2)
+   rst_n     134.7 of 300 (u_part1)    226.3 of 700 (u_part0)
+   rd_in     304.3 of 500 (u_part0)    230.3 of 500 (u_part1)
+   rd_data   498.3 of 600 (u_part3)    198.8 of 400 (u_part3)
+   scan_in   760.2 of 750 (u_part2)    140.5 of 250 (u_part1)    27.4 (u_part1), 28.2 (u_part3)
+   scan_out  775.5 of 800 (u_part3)    142.9 of 200 (u_part3)
+
+The 17 failures: u_part2's four ``scan_in`` pins on the top's side (-10.2 to 27.0 ps left), u_part3's
+``scan_out[2]`` on the top's side (24.5 ps), and at FF in both modes u_part1's ``scan_in[1]`` and ``[3]`` and
+u_part3's four ``scan_in`` pins before the hold budget (27.4 to 39.8 ps after the copy's mean clock). By copy, the
+``scan_in`` top side keeps 54.7 ps (u_part0), 34.2 (u_part1, f4: 26.2), -10.2 (u_part2, f4: 59.5) and 47.8 (u_part3);
+the partition's side keeps 109.5 to 119.1 ps at every copy (f4: -4.7 to 18.7).
+
+What the third attempt shows:
+
+- The hold budget works on the partition's side: 110 ps or more left everywhere, and the partition signs off with
+  it. But the top does not yet meet it everywhere at FF: u_part1 and u_part3 have one repeater or none between
+  the port buffer and the pin, and the top's hold repair aims at the views' hold arcs, not at the 40 ps budget.
+- The repeaters helped u_part1 (from 26.2 to 34.2 ps) and hurt u_part2: its nets already had a BUFx16f wire buffer
+  from design repair, two BUFx4f repeaters were added on each, and its worst top side rose from 690.5 to 760.2 ps
+  (the top's tree was also rebuilt, so not all of that is the repeaters'). The placement estimate of this change
+  (before 3de7e31) read u_part2's slack 24 ps lower with the repeaters, and that reading was not acted on. The ECO's
+  budget repair then upsized 36 cells but could not recover it (u_part2 at 44.6 ps over its aim after repair).
+- ``scan_out[2]`` of u_part3 lost 20 ps on the top's side against f4, with the top's tree rebuilt around the new
+  partition views.
+
+This is the third recorded attempt on ``scan_in``; the item stays in ``signoff/pending`` with these figures. A
+fourth would put repeaters only on nets that the port buffer drives alone, use a stronger port buffer on the test
+inputs, and let the top's hold repair aim at the hold budget on the ``scan_in`` pins.
+
+Hand-off
+--------
+
+``make handoff check-handoff check-handoff-fail`` on the clone after ``make signoff`` (2 minutes):
+
+.. code-block:: text
+
+   hand-off views in build/handoff: 19 files, checksums in build/handoff/MANIFEST
+   PASS gds: vcor_top.gds, 174 cells, top vcor_top, vcor_part placed 4 times, 143 masters of both DEFs with their
+        instance counts, empty only fakeram7_256x32 fakeram7_64x28
+   PASS netlist: vcor_top.v linked at slow, typical, fast: 49559 leaf instances at the top and 33797 in each of 4
+        copies, as in both 6_final.v
+   PASS abstract: vcor_part.lef 152 pins as in 6_final.odb, pin order 150 signal pins (south 52, north 98), Liberty
+        slow typical fast with those pins, budgets func shift read and as signed off
+   PASS parasitics: vcor_top and vcor_part SPEF at slow, typical, fast read on the flat netlist
+   PASS constraints: 4 SDC files read on the flat netlist without a warning
+   check-handoff: 5 of 5 views pass
+   PASS bad netlist fails as expected
+   PASS LEF without rd_en fails as expected
+
+Times
+-----
+
+Partition flow about 35 minutes on 4 threads; top flow about 4 hours on 8 threads (global route 77 minutes, of
+which about 40 in setup repair; route and ECO 147 minutes); sign-off of the partition about 10 minutes and of the
+top 23 minutes at ``-j 8``; own checks about 20 minutes.
 
 
 The scan_in budget, third attempt
@@ -39,8 +171,9 @@ two causes:
    slack                                                    27.3
 
 - The partition's SDC gave ``scan_in`` a minimum input delay of 0 ps, so its hold repair put three hold buffers on
-  each ``scan_in`` path (85 ps at SS, 36 ps at FF), although the top's wire from its north-edge ports delays each
-  pin by more than that at every corner. Alone, at FF, the first flop needed 18 ps more than a 0 ps input gave it.
+  each ``scan_in`` path (85 ps at SS, 36 ps at FF). Alone, at FF, the first flop needed about 17 ps more than a
+  0 ps input with the port buffer alone gives it, and its hold margin 12 ps more; the top's wire from its
+  north-edge ports was taken to give that much.
 - The top drove u_part1's pins through its BUFx2 port buffer and up to 124 um of wire with no repeater: 180 ps from
   port to pin, and a 268 ps edge at the pin that slowed the partition's first cell from 27 to 88 ps.
 

@@ -36,7 +36,7 @@ SRAM powers as specified (power, IR drop, paths through the SRAMs) are estimates
 | SLVT share, each level | at most 32% | partition 9.68%, top 8.14% (routed) | 44b1717, v1 | met |
 | Scan hold buffers at the top | the chains' order set by clock leaf | 6,279 hold buffers after the tree at a 15 ps margin (7,059 at 8 ps in r2), 171 lock-up latches; 49,554 cells at the end (50,723 in r3) | 44b1717, v1 | met |
 | Partition starting utilization | 54% | 53.98% at floorplan (die 96.66 um square) | 44b1717, v1 | met |
-| Scan | every chain shifts | partition: 4 chains, 4,497 flops, SCAN PASS; the top's 20 chains were still shifting when this row was written | 44b1717, v1 | partition met; top pending |
+| Scan | every chain shifts | 20 chains, 26,276 flops, 2,136 cycles, through both levels' signed-off netlists, with the top's reordered chains and their 171 latches; the partition alone 4 chains, 4,497 flops | 44b1717, v1 | met |
 | Ingress to every counter | equal, at most 5 cycles | 5 and 5 (bench `test=latency`, which fails on any other value; RTL and both levels' netlists in sign-off's bench and gate-level checks) | 44b1717, v1 | met |
 | Snapshot bus | exactly 3 cycles | 3 (bench `test=latency`, as above) | 44b1717, v1 | met |
 | Readout after a marker, `res_ready` high | at most 1,200 cycles | 1,077 (bench `test=workload`) | 44b1717, v1 | met |
