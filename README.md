@@ -116,9 +116,9 @@ runs the reference model's tests, the proof of the spacing counter's saturation 
 `signoff run --only lock,design,bench,coverage,mutants` at both levels (coverage at 90% of lines and branches
 among them), the four-state simulation, the partition's flow through global placement with the floorplan checks
 (chain members, port pairs and chain ends among them, and a chain file with one flop left out, which must fail),
-and `signoff run --early` on both levels. `.ci/run` calls it; it passed in about 12 minutes on 15 cores from a
-clean clone with an empty `HOME` at commit 7a92e12 and again at f31d1ca (the later commits change records and
-documents only). The project's own layout checks (`make check-own`: flat timing,
+and `signoff run --early` on both levels. `.ci/run` calls it; it passed (9 of 9) in about 14 minutes on 15 cores
+from a clean clone with an empty `HOME` at commit 7924c03 (the later commits change records and documents only).
+The project's own layout checks (`make check-own`: flat timing,
 partition pin budgets on both sides, scan shift through all 20 chains, outline and utilization targets, four-state)
 and each one's bad-input run (`make check-own-fail`) need the routed databases and run from `make signoff`, as do
 `make check-power-sources` (the top's feed points in its sign-off configuration against the floorplan's) and its
@@ -129,8 +129,8 @@ bad input.
 | Command | Result |
 |---|---|
 | `make part`, `make top` | both levels through detailed placement |
-| `make gds LEVEL=vcor_part`, `make views LEVEL=vcor_part`, `make gds LEVEL=vcor_top` | a level to GDS; the partition's views for the top (about 40 minutes for the partition on 4 threads and 3 to 4 hours for the top on 8) |
-| `make signoff` | every level from a clean checkout to GDS, the pictures, signoff of both levels and the project's own checks (about 4 to 5 hours on 15 cores) |
+| `make gds LEVEL=vcor_part`, `make views LEVEL=vcor_part`, `make gds LEVEL=vcor_top` | a level to GDS; the partition's views for the top (about 35 minutes for the partition on 4 threads and about 4 hours for the top on 8) |
+| `make signoff` | every level from a clean checkout to GDS, the pictures, signoff of both levels and the project's own checks (run v1: about 35 minutes for the partition, 4 hours for the top, 35 minutes of sign-off and 20 of own checks on 15 cores); `SIGNOFF_ARGS="-j 8 --release"` applies the release bars, and `--record` must be given in a run of its own |
 | `make handoff`, `make check-handoff` | the hand-off views in `build/handoff/` from the signed-off databases (assembled GDS, flat netlist, partition abstract with pin order, budgets and Liberty, SPEF, SDC), and a check that opens each |
 | `make picture` | the layout pictures of both levels in `build/LEVEL/layout.png` (`runs/layout.png`, `runs/layout_part.png`) |
 | `python3 model/tables.py --out tests/cases` | the Van Vleck grid and inverse-error-function table |
