@@ -112,7 +112,7 @@ The block's tree is balanced against the partitions' internal insertion delay. T
 trees for the west, south and north strips. Each copy's clock pin is placed on the tree, with up to two buffers, so
 that its registers' mean arrival (its pin's arrival plus the partition's own mean latency from its timing run) is
 near the mean arrival at the top's registers at the partitions' pins. Offsets after the balance (run r4,
-placement estimates):
+placement estimates; in the release run v1 they were +5.7, -1.2, -6.7 and +3.3 ps at the slow corner):
 
 =========== =========== =========== =========== ===========
 Corner      u_part0     u_part1     u_part2     u_part3
@@ -138,7 +138,7 @@ There are 20 scan chains, each on its own pair of ports: ``scan_in[3:0]`` and ``
 only output is inverted, so each chain inverts at every flop). At the top, the order within each chain follows the
 clock tree leaf by leaf, and where a chain passes between clock branches (the strips' regional trees, the east
 column, a clock gate's flops and ungated ones) a lock-up latch (DLLx1, transparent while the clock is low) on the
-launching branch's clock holds the bit for half a cycle: 171 latches in run r4. The partitions'
+launching branch's clock holds the bit for half a cycle: 171 latches in runs r4 and v1. The partitions'
 chains are stitched by location with the first and last flop at their pins. Clock gates (ICG cells) take
 ``test_mode`` as their test enable.
 
@@ -216,7 +216,7 @@ along the M9 strap of its net beneath it (``flow/vcor_top/feeds.tcl``, 140 VDD a
 ``signoff/vcor_top.toml``), so the chip's bump map must keep that pitch over the block, with pads of at least 16 um.
 
 The specification allows a static drop of 3% per rail, split as 1.0% inside each partition and 2.0% at the top,
-because their drops add. Measured: partition 0.20% (run s3), top 1.22% (VDD) and 1.41% (VSS) (run t7; worst VDD on u_part1's rails, worst VSS on u_part3's), each with its own
+because their drops add. Measured: partition 0.20% (runs s3 and v1), top 1.22% (VDD) and 1.41% (VSS) (runs t7 and v1; worst VDD on u_part1's rails, worst VSS on u_part3's), each with its own
 power from the bench's workload run and the SRAM powers below; the partitions' current at the top is their own
 run's 23.65 mW each.
 
@@ -284,5 +284,5 @@ Latencies
 
 ``ingress_latency`` is 5 cycles from the sample ports to every counter (all four partitions and the power counters)
 and ``snapshot_cycles`` is 3 from ``snp_in`` to ``snp_out``; the bench's ``test=latency`` run fails on any other value,
-and it passes on the RTL and, in sign-off's bench and gate-level checks, on the final netlists of both levels (runs
-s3 and t7).
+and it passes on the RTL and, in sign-off's bench and gate-level checks, on the synthesized and final netlists of
+both levels (runs s3, t7 and the release run v1, whose gate-level logs print both figures from all four starts).
