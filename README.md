@@ -117,7 +117,8 @@ runs the reference model's tests, the proof of the spacing counter's saturation 
 among them), the four-state simulation, the partition's flow through global placement with the floorplan checks
 (chain members, port pairs and chain ends among them, and a chain file with one flop left out, which must fail),
 and `signoff run --early` on both levels. `.ci/run` calls it; it passed (9 of 9) in about 14 minutes on 15 cores
-from a clean clone with an empty `HOME` at commit 7924c03 (the later commits change records and documents only).
+from a clean clone with an empty `HOME` at commit 7924c03 and again at 46e62ec (the later commits change records
+and documents only).
 The project's own layout checks (`make check-own`: flat timing,
 partition pin budgets on both sides, scan shift through all 20 chains, outline and utilization targets, four-state)
 and each one's bad-input run (`make check-own-fail`) need the routed databases and run from `make signoff`, as do
