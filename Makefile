@@ -43,7 +43,7 @@ export $(filter TOP_%,$(.VARIABLES))
 
 
 .PHONY: check-power-sources check-power-sources-fail
-.PHONY: synth floorplan scan gpl place cts grt route final gds views abstract picture signoff part top ci-flow check check-floorplan-test tcl FORCE
+.PHONY: synth floorplan scan gpl place cts grt route final gds views abstract picture picture-eco1 signoff part top ci-flow check check-floorplan-test tcl FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD_DIR)/1_synth.v
@@ -246,12 +246,14 @@ picture:
 	done
 
 # Every level to GDS, the partition first and the top from its routed views,
-# then sign-off of each level and the project's own checks on sign-off's
-# netlists and parasitics, each also on its bad input. SKIP_SIGNOFF=1 stops
-# after the GDS and the pictures. Both sign-off runs take long; the verdict of
-# each is in build/signoff/LEVEL/report.json.
+# then sign-off of each level (release 1.0), the pin-budget ECO on the routed
+# top and its sign-off (release 1.1, mk/eco1.mk), and the project's own checks
+# on sign-off's netlists and parasitics of the ECO's layout, each also on its
+# bad input. SKIP_SIGNOFF=1 stops after the GDS and the pictures. The sign-off
+# runs take long; the verdict of each is in build/signoff/NAME/report.json.
 SKIP_SIGNOFF ?= 0
 SIGNOFF_ARGS ?= -j 8
+ECO1_OWN_CHECKS := CHECK_SOURCE=signoff SIGNOFF_TOP_OUT=build/signoff/vcor_top_eco1 CHECK_TAG=_eco1 FLAT_HOLD_FLOOR_NS=0.005
 signoff:
 	$(MAKE) views LEVEL=vcor_part
 	$(MAKE) picture
@@ -260,9 +262,20 @@ signoff:
 	signoff run signoff/vcor_part.toml $(SIGNOFF_ARGS) --out build/signoff/vcor_part || status=1; \
 	python3 scripts/power_sources.py --check || status=1; \
 	signoff run signoff/vcor_top.toml $(SIGNOFF_ARGS) --out build/signoff/vcor_top || status=1; \
-	$(MAKE) check-own CHECK_SOURCE=signoff || status=1; \
-	$(MAKE) check-own-fail CHECK_SOURCE=signoff || status=1; \
+	if $(MAKE) eco1 && $(MAKE) picture-eco1; then \
+	  signoff run signoff/vcor_top_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/vcor_top_eco1 || status=1; \
+	  $(MAKE) check-own $(ECO1_OWN_CHECKS) || status=1; \
+	  $(MAKE) check-own-fail $(ECO1_OWN_CHECKS) || status=1; \
+	else \
+	  echo "FAIL eco1: the pin-budget ECO did not build"; status=1; \
+	fi; \
 	exit $$status
+
+# The ECO's layout picture (build/vcor_top/layout_eco1.png)
+picture-eco1:
+	klayout -zz -r scripts/layout_picture.py -rd in_gds=build/vcor_top/7_eco.gds -rd design=vcor_top \
+	  -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd in_def=build/vcor_top/7_eco.def \
+	  -rd lefs="$(MACRO_LEFS)" -rd out_png=build/vcor_top/layout_eco1.png -rd width=1200
 
 # The top's feed points in signoff/vcor_top.toml against the floorplan's, and
 # the same check on a moved point, which must fail
@@ -308,4 +321,5 @@ tcl:
 
 # Continuous integration and the project's own checks
 include mk/ci.mk mk/checks.mk mk/formal.mk
+include mk/eco1.mk mk/units.mk
 include mk/handoff.mk

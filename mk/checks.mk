@@ -50,15 +50,19 @@ CHECK_COMMA  := ,
 CHECK_MAKE   := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_RTL    := $(sort $(wildcard rtl/*.sv))
 CHECK_MODELS := $(sort $(wildcard models/*.v))
-FLAT_DIR     := $(CHECKS_DIR)/flat_$(CHECK_SOURCE)
+# CHECK_TAG keeps the results of one layout apart from another's (_eco1: the top's pin-budget ECO)
+CHECK_TAG    ?=
+# Least flat hold slack that passes (ns); the ECO's checks ask for 0.005
+FLAT_HOLD_FLOOR_NS ?= 0
+FLAT_DIR     := $(CHECKS_DIR)/flat_$(CHECK_SOURCE)$(CHECK_TAG)
 FLAT_TABLES  := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_DIR)/$(mode)_$(corner).pins.tsv))
 FLAT_RUN     := python3 scripts/flat_timing.py run --part-netlist $(CHECK_PART_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
                 $(CHECK_PARASITICS) --clocks $(CHECK_CLOCKS) --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
 FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
-SCAN_DIR     := $(CHECKS_DIR)/scan_$(CHECK_SOURCE)
-FAIL_DIR     := $(CHECKS_DIR)/fail
+SCAN_DIR     := $(CHECKS_DIR)/scan_$(CHECK_SOURCE)$(CHECK_TAG)
+FAIL_DIR     := $(CHECKS_DIR)/fail$(CHECK_TAG)
 
-.PHONY: check-flat check-budgets check-four-state check-scan check-targets check-own check-own-fail check-layout-files
+.PHONY: flat-tables check-flat check-budgets check-four-state check-scan check-targets check-own check-own-fail check-layout-files
 
 # Netlists and estimated parasitics of the placed databases, rewritten only when a database changes
 check-layout-files:
@@ -74,7 +78,11 @@ endif
 # 1. Flat timing: one sta session for each corner and mode, kept while its inputs are unchanged
 check-flat: check-layout-files
 	$(FLAT_RUN) --out $(FLAT_DIR)
-	python3 scripts/flat_timing.py judge --out $(FLAT_DIR)
+	python3 scripts/flat_timing.py judge --out $(FLAT_DIR) --hold-floor-ns $(FLAT_HOLD_FLOOR_NS)
+
+# The flat timing's tables alone, with no verdict (the pin-budget ECO reads them)
+flat-tables: check-layout-files
+	$(FLAT_RUN) --out $(FLAT_DIR)
 
 # 2. Partition pin budgets, from the same sessions
 check-budgets: check-layout-files
@@ -136,6 +144,8 @@ fail-flat: check-layout-files
 	@$(call expect_failure,flat,FAIL flat timing func\.slow: setup WNS,\
 	  $(FLAT_RUN) --out $(FAIL_DIR)/flat --corners slow --modes func --extra-sdc tests/cases/flat_tight_clock.sdc && \
 	  python3 scripts/flat_timing.py judge --out $(FAIL_DIR)/flat --corners slow --modes func)
+	@$(call expect_failure,flat_hold_floor,FAIL flat timing [a-z]+\.fast: hold WNS [0-9.]+ ns$(CHECK_COMMA) below the floor,\
+	  python3 scripts/flat_timing.py judge --out $(FLAT_DIR) --hold-floor-ns 1.0)
 
 # Each bad table misses on one side of one pin only, by the margin alone: u_part1's smp_data[17] on the top's side,
 # u_part2's rd_data[5] on the partition's side, u_part3's scan_in[2] before its hold budget; any other failure line

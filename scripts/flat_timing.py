@@ -334,13 +334,17 @@ def judge(args):
                 if wns < 0:
                     failures.append(f"{name}: {side} WNS {wns:.4f} ns, TNS {float(summary[side + '_tns_ns']):.4f} ns, "
                                     f"{summary[side + '_violations']} endpoints")
+                elif side == "hold" and wns < args.hold_floor_ns:
+                    failures.append(f"{name}: hold WNS {wns:.4f} ns, below the floor of {args.hold_floor_ns:.4f} ns")
     for note in sorted(set(notes)):
         print(f"note: {note}")
     for failure in failures:
         print(f"FAIL flat timing {failure}")
     if failures:
         return 1
-    print(f"PASS flat timing: no negative setup or hold slack in {', '.join(args.modes)} at {', '.join(args.corners)}")
+    floor = f", hold at least {args.hold_floor_ns:.4f} ns" if args.hold_floor_ns > 0 else ""
+    print(f"PASS flat timing: no negative setup or hold slack{floor} in {', '.join(args.modes)} at "
+          f"{', '.join(args.corners)}")
     return 0
 
 
@@ -375,6 +379,8 @@ def main():
     judge_parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     judge_parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     judge_parser.add_argument("--out", default="build/checks/flat")
+    judge_parser.add_argument("--hold-floor-ns", type=float, default=0.0,
+                              help="least hold slack that passes (the ECO's own check asks for 0.005)")
 
     args = parser.parse_args()
     try:

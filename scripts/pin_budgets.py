@@ -136,10 +136,13 @@ def side_values(row, direction, budget):
     return {side: (used[side], allowed[side], missing[side]) for side in SIDES}
 
 
-def check(rows, modes, corners):
-    """Worst pin of each mode, corner, copy, group and side; failures."""
+def check(rows, modes, corners, margins=None):
+    """Worst pin of each mode, corner, copy, group and side; failures. margins, a list, gains a row for every pin
+    and side judged: (mode, corner, copy, group, pin, direction, side, used, allowed, margin, needed)."""
     failures = []
     results = []
+    if margins is None:
+        margins = []
     seen = {}
     pins_seen = set()
     sessions = set()
@@ -198,6 +201,8 @@ def check(rows, modes, corners):
                                                 f"{side} side cannot be judged")
                                 continue
                             margin = allowed - used
+                            margins.append((mode, corner, copy, name, row["pin"], direction, side, used, allowed,
+                                            margin, MARGIN_PS))
                             if margin < MARGIN_PS:
                                 failures.append(f"{label} {side} side: {direction} {row['pin']} takes {used:.1f} ps "
                                                 f"of {allowed:.0f} ps and leaves {margin:.1f} ps, less than "
@@ -211,6 +216,8 @@ def check(rows, modes, corners):
                                                 f"budget cannot be judged")
                                 continue
                             early = row["min_arrival_ps"] - row["mean_ps"]
+                            margins.append((mode, corner, copy, name, row["pin"], direction, "hold", early,
+                                            hold_budget, early - hold_budget, 0.0))
                             if early < hold_budget:
                                 failures.append(f"{label} hold: input {row['pin']} arrives {early:.1f} ps after the "
                                                 f"copy's mean clock, earlier than its {hold_budget:.0f} ps hold budget")
@@ -227,16 +234,25 @@ def main():
     parser.add_argument("tables", nargs="+", help="MODE_CORNER.pins.tsv files")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=sorted(PERIODS))
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--margins", help="also write every pin's margin on each side to this table (TSV), for the "
+                        "top's budget ECO (flow/vcor_top/eco_budgets.tcl)")
     args = parser.parse_args()
 
     try:
         rows = []
         for table in args.tables:
             rows.extend(read_table(table))
-        results, failures = check(rows, args.modes, args.corners)
+        margins = []
+        results, failures = check(rows, args.modes, args.corners, margins)
     except CannotRun as problem:
         print(f"FAIL pin budgets cannot run: {problem}")
         return 2
+    if args.margins:
+        # used, allowed and margin as judged above; needed is the least margin that passes
+        with open(args.margins, "w") as table:
+            table.write("mode\tcorner\tcopy\tgroup\tpin\tdirection\tside\tused_ps\tallowed_ps\tmargin_ps\tneeded_ps\n")
+            for row in margins:
+                table.write("\t".join(list(row[:7]) + [f"{value:.2f}" for value in row[7:]]) + "\n")
 
     print(f"{'mode':5} {'corner':6} {'copy':7} {'group':8} {'side':9} {'dir':6} {'used_ps':>9} {'allowed_ps':>10} "
           f"{'margin_ps':>9}  pin")

@@ -1,0 +1,825 @@
+# Timing ECO on the routed top of release 1.0: the partition pin budgets.
+#
+# The flat timing of release 1.0 (scripts/flat_timing.tcl, judged by
+# scripts/pin_budgets.py) leaves some copies' pins short on the top's side of
+# their budget at the slow corner, and some scan_in pins before their 40 ps
+# hold budget at the fast corner. This stage works on 6_final.odb with
+# sign-off's extracted parasitics, and changes only the buffers between each
+# such pin and the top's port or register beyond it:
+#
+#   - a buffer on the pin's private chain is resized (any drive strength and
+#     threshold flavour of the kit's buffers that the flow may use),
+#   - a buffer after the port buffer is removed, where the net was already
+#     buffered and the extra stage costs more at the slow corner than its
+#     wire saves,
+#   - a buffer is added next to an input pin, as a delay at the fast corner.
+#
+# Wire delay is the same at both corners in this kit (one set of extraction
+# rules), while a cell's delay at the slow corner is two to three times its
+# delay at the fast one, so each pin is judged at both corners together: the
+# change that leaves the larger of the two shortfalls smallest is taken, one
+# at a time, until the pin keeps both targets or nothing helps.
+#
+# How a pin is judged. The margins of release 1.0 come from the flat timing
+# (ECO_MARGINS, written by pin_budgets.py --margins), which times every copy
+# with its own parasitics against its own mean clock. This session has the
+# partitions as timing views, so it measures only the change: the arrival at
+# an input pin (latest at the slow corner, earliest at the fast one) or the
+# required time at an output pin, on the pin's chain with its nets estimated
+# from placement, before and after each change. The margin after a change is
+# the flat margin plus that difference. Nets off the chains keep sign-off's
+# parasitics.
+#
+# ECO_STEP=choose tries the changes and writes the plan (ECO_PLAN), one line
+# a change, by instance and pin name. ECO_STEP=apply opens the same database,
+# makes the planned changes in the same order, legalizes the new and resized
+# cells only (every other cell locked, fill taken out only around them),
+# destroys the wires of the nets whose pins changed, routes those nets again
+# (global route incremental, then the detailed router), fills the gaps and
+# writes ECO_NAME.odb, .def, .v and .spef.
+source flow/common.tcl
+source flow/reports.tcl
+set ::clock_tree_built 1
+fconfigure stdout -buffering line
+
+foreach name {ECO_STEP ECO_START ECO_SPEF_SLOW ECO_SPEF_FAST ECO_MARGINS ECO_PLAN ECO_NAME ECO_GUARD_SETUP
+              ECO_GUARD_HOLD ECO_MAX_CHANGES} {
+    if {![info exists ::env($name)]} {
+        error "$name is not set"
+    }
+}
+set step $::env(ECO_STEP)
+if {$step ni {choose apply}} {
+    error "ECO_STEP is choose or apply, not $step"
+}
+foreach file [list $::env(ECO_START) $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST) $::env(ECO_MARGINS)] {
+    if {![file exists $file]} {
+        error "$file is missing"
+    }
+}
+if {$::env(FLOW_CORNERS) ne "slow fast"} {
+    error "the ECO times the slow and fast corners, FLOW_CORNERS is $::env(FLOW_CORNERS)"
+}
+
+open_stage $::env(ECO_START)
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+# Every net gets an estimate from placement, so that a net that a change
+# makes has parasitics; sign-off's extraction then replaces the estimate on
+# every net that it holds
+estimate_parasitics -placement
+proc read_signoff_spef {corner file} {
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+    sta::set_path_divider $divider
+    set status [catch {read_spef -corner $corner $file} message]
+    sta::set_path_divider /
+    if {$status} {
+        error "read_spef $file: $message"
+    }
+}
+read_signoff_spef slow $::env(ECO_SPEF_SLOW)
+read_signoff_spef fast $::env(ECO_SPEF_FAST)
+
+# ---------------------------------------------------------------------------
+# Pins to work on, from the flat margins of the start
+# ---------------------------------------------------------------------------
+
+# margins: {copy/pin {direction D top {margin needed} hold {margin needed}}},
+# the least margin of each side over the modes, top side at the slow corner,
+# hold at the fast one
+proc read_margins {file} {
+    set handle [open $file]
+    set lines [split [string trim [read $handle]] "\n"]
+    close $handle
+    set header [split [lindex $lines 0] "\t"]
+    set expected {mode corner copy group pin direction side used_ps allowed_ps margin_ps needed_ps}
+    if {$header ne $expected} {
+        error "$file: the first line is not the expected header"
+    }
+    set margins {}
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line "\t"]
+        if {[llength $fields] != [llength $expected]} {
+            error "$file: cannot read '$line'"
+        }
+        lassign $fields mode corner copy group pin direction side used allowed margin needed
+        if {![string is double -strict $margin] || ![string is double -strict $needed]} {
+            error "$file: cannot read '$line'"
+        }
+        if {$side eq "top" && $corner ne "slow"} continue
+        if {$side eq "hold" && $corner ne "fast"} continue
+        if {$side eq "partition"} continue
+        set key $copy/$pin
+        dict set margins $key direction $direction
+        if {![dict exists $margins $key $side] || $margin < [lindex [dict get $margins $key $side] 0]} {
+            dict set margins $key $side [list $margin $needed]
+        }
+    }
+    if {![dict size $margins]} {
+        error "$file holds no top-side or hold margins"
+    }
+    return $margins
+}
+
+set margins [read_margins $::env(ECO_MARGINS)]
+set guard(top) $::env(ECO_GUARD_SETUP)
+set guard(hold) $::env(ECO_GUARD_HOLD)
+
+# A pin is worked on when either of its sides keeps less than the flat
+# check's bound plus the guard, which covers the error of the estimate on
+# the changed nets
+set targets {}
+dict for {key entry} $margins {
+    foreach side {top hold} {
+        if {[dict exists $entry $side]} {
+            lassign [dict get $entry $side] margin needed
+            if {$margin < $needed + $guard($side)} {
+                lappend targets $key
+                break
+            }
+        }
+    }
+}
+set targets [lsort $targets]
+puts "ECO targets: [llength $targets] pins: $targets"
+
+# ---------------------------------------------------------------------------
+# Chains and measures
+# ---------------------------------------------------------------------------
+
+# Buffers of the kit that the flow may use, by drive strength
+set buffer_masters {}
+foreach master [get_lib_cells -quiet */BUF*] {
+    set name [get_name $master]
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+            set barred 1
+        }
+    }
+    if {!$barred && [lsearch -exact $buffer_masters $name] < 0} {
+        lappend buffer_masters $name
+    }
+}
+set buffer_masters [lsort $buffer_masters]
+if {[llength $buffer_masters] < 6} {
+    error "found only [llength $buffer_masters] usable buffers: $buffer_masters"
+}
+puts "ECO buffers: $buffer_masters"
+
+proc is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# The signal net's driver iterm or bterm, and its load iterms and bterms
+proc net_ends {net} {
+    set drivers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend drivers $bterm
+        } else {
+            lappend loads $bterm
+        }
+    }
+    return [list $drivers $loads]
+}
+
+proc iterm_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Buffers between an input pin and the top's port or logic, nearest the pin
+# first, each driving only the next (a private chain); the last one named is
+# the port buffer when the chain reaches a port
+proc input_chain {pin_iterm} {
+    set chain {}
+    set net [$pin_iterm getNet]
+    while {1} {
+        lassign [net_ends $net] drivers loads
+        if {[llength $drivers] != 1 || [llength $loads] != 1} break
+        set driver [lindex $drivers 0]
+        if {[string match "*dbBTerm*" $driver]} break
+        set inst [$driver getInst]
+        if {![is_buffer $inst]} break
+        lappend chain [$inst getName]
+        set net [[$inst findITerm A] getNet]
+    }
+    return $chain
+}
+
+# Buffers after an output pin, nearest the pin first, each the only load of
+# the net before it
+proc output_chain {pin_iterm} {
+    set chain {}
+    set net [$pin_iterm getNet]
+    while {1} {
+        lassign [net_ends $net] drivers loads
+        if {[llength $loads] != 1} break
+        set load [lindex $loads 0]
+        if {[string match "*dbBTerm*" $load]} break
+        set inst [$load getInst]
+        if {![is_buffer $inst]} break
+        lappend chain [$inst getName]
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $chain
+}
+
+# Whether the chain's first driver is a top port (the chain's last buffer is
+# then the port buffer)
+proc chain_from_port {chain pin_iterm} {
+    if {![llength $chain]} {
+        set net [$pin_iterm getNet]
+    } else {
+        set net [[[[ord::get_db_block] findInst [lindex $chain end]] findITerm A] getNet]
+    }
+    return [expr {[llength [$net getBTerms]] > 0}]
+}
+
+# Nets of a chain: the pin's net, and each buffer's input net
+proc chain_nets {pin_iterm chain direction} {
+    set block [ord::get_db_block]
+    set nets [list [$pin_iterm getNet]]
+    foreach name $chain {
+        set inst [$block findInst $name]
+        lappend nets [[$inst findITerm [expr {$direction eq "input" ? "A" : "Y"}]] getNet]
+    }
+    return $nets
+}
+
+proc estimate_nets {nets} {
+    foreach net $nets {
+        set sta_net [get_nets -quiet [$net getName]]
+        if {[llength $sta_net] != 1} {
+            error "net [$net getName] is not found by the timer"
+        }
+        ::est::estimate_parasitic_net [lindex $sta_net 0]
+    }
+}
+
+# Times at a pin (ps): latest arrival at the slow corner, earliest at the
+# fast one, and for an output the required time at the slow corner and the
+# hold slack of the chain's end at the fast one
+proc pin_measures {pin_name} {
+    set pin [get_pins $pin_name]
+    set late {}
+    set early {}
+    set required {}
+    foreach edge {rise fall} {
+        set time [get_property $pin arrival_max_$edge]
+        set slack [get_property $pin slack_max_$edge]
+        if {abs($time) < 1e9} {
+            lappend late $time
+            if {abs($slack) < 1e9} {
+                lappend required [expr {$time + $slack}]
+            }
+        }
+        set time [get_property $pin arrival_min_$edge]
+        if {abs($time) < 1e9} {
+            lappend early $time
+        }
+    }
+    if {![llength $late] || ![llength $early]} {
+        error "$pin_name has no arrival"
+    }
+    return [dict create late [tcl::mathfunc::max {*}$late] early [tcl::mathfunc::min {*}$early] \
+        required [expr {[llength $required] ? [tcl::mathfunc::min {*}$required] : 1e9}]]
+}
+
+# Hold slack (ps) at the end of an output chain: the worst over its loads
+proc end_hold_slack {pin_iterm chain} {
+    set block [ord::get_db_block]
+    if {[llength $chain]} {
+        set net [[[$block findInst [lindex $chain end]] findITerm Y] getNet]
+    } else {
+        set net [$pin_iterm getNet]
+    }
+    set worst 1e9
+    lassign [net_ends $net] drivers loads
+    foreach load $loads {
+        if {[string match "*dbBTerm*" $load]} {
+            set sta_pin [get_ports [$load getName]]
+        } else {
+            set sta_pin [get_pins [iterm_name $load]]
+        }
+        foreach edge {rise fall} {
+            set slack [get_property $sta_pin slack_min_$edge]
+            if {abs($slack) < 1e9} {
+                set worst [expr {min($worst, $slack)}]
+            }
+        }
+    }
+    return $worst
+}
+
+# ---------------------------------------------------------------------------
+# Changes
+# ---------------------------------------------------------------------------
+
+set inserted 0
+set changed_insts {}
+set changed_nets {}
+set removed_names {}
+
+proc note_changed_inst {name} {
+    if {[lsearch -exact $::changed_insts $name] < 0} {
+        lappend ::changed_insts $name
+    }
+}
+
+proc note_nets_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [lsearch -exact $::changed_nets [$net getName]] < 0} {
+            lappend ::changed_nets [$net getName]
+        }
+    }
+}
+
+proc do_resize {name master} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "no instance $name"
+    }
+    replace_cell [get_cells $name] $master
+}
+
+# Removes a buffer; returns the names of its input and output nets before
+proc do_remove {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "no instance $name"
+    }
+    set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
+    # remove_buffers with an empty or unmatched argument strips every buffer,
+    # the clock tree too: name exactly one buffer
+    set cells [get_cells -quiet $name]
+    if {[llength $cells] != 1 || [get_full_name [lindex $cells 0]] ne $name} {
+        error "buffer $name is not found by the timer"
+    }
+    remove_buffers $name
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        error "buffer $name was not removed"
+    }
+    return $nets
+}
+
+# Inserts a buffer ahead of one load pin, at a location (um); returns its name
+proc do_insert {load_pin master x y name} {
+    insert_buffer -buffer_cell $master -load_pins [list $load_pin] -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+    set net [[[ord::get_db_block] findITerm $load_pin] getNet]
+    set driver [lindex [lindex [net_ends $net] 0] 0]
+    return [[$driver getInst] getName]
+}
+
+# Location (um) of a pin's instance terminal
+proc pin_location {pin_name} {
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        error "$pin_name has no shape"
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Where a buffer ahead of a block's pin goes (um): 1.5 um outside the block's
+# edge nearest the pin, in the rows beside it
+proc insert_location {pin_name} {
+    lassign [pin_location $pin_name] px py
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    set box [[$iterm getInst] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x0 [expr {double([$box xMin]) / $dbu}]
+    set y0 [expr {double([$box yMin]) / $dbu}]
+    set x1 [expr {double([$box xMax]) / $dbu}]
+    set y1 [expr {double([$box yMax]) / $dbu}]
+    set edges [list [list [expr {abs($px - $x0)}] [expr {$x0 - 1.5}] $py] \
+                    [list [expr {abs($x1 - $px)}] [expr {$x1 + 1.5}] $py] \
+                    [list [expr {abs($py - $y0)}] $px [expr {$y0 - 1.5}]] \
+                    [list [expr {abs($y1 - $py)}] $px [expr {$y1 + 1.5}]]]
+    return [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2]
+}
+
+# ---------------------------------------------------------------------------
+# One pin: the state, its score, and the search
+# ---------------------------------------------------------------------------
+
+# Margins after the changes so far: the start's flat margins plus the change
+# in this session's measures
+proc pin_state {key pin_name direction chain base} {
+    global margins guard
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    estimate_nets [chain_nets $iterm $chain $direction]
+    set now [pin_measures $pin_name]
+    set entry [dict get $margins $key]
+    set state {}
+    if {[dict exists $entry top]} {
+        lassign [dict get $entry top] margin needed
+        if {$direction eq "input"} {
+            set delta [expr {[dict get $base late] - [dict get $now late]}]
+        } else {
+            set delta [expr {[dict get $now required] - [dict get $base required]}]
+        }
+        dict set state top [expr {$margin + $delta}]
+        dict set state top_short [expr {$needed + $guard(top) - ($margin + $delta)}]
+    }
+    if {[dict exists $entry hold]} {
+        lassign [dict get $entry hold] margin needed
+        set delta [expr {[dict get $now early] - [dict get $base early]}]
+        dict set state hold [expr {$margin + $delta}]
+        dict set state hold_short [expr {$needed + $guard(hold) - ($margin + $delta)}]
+    }
+    if {$direction eq "output"} {
+        dict set state end_hold [end_hold_slack $iterm $chain]
+    }
+    return $state
+}
+
+# The larger shortfall of the two sides (ps; at most 0 when both are met);
+# an output chain whose end loses hold below the flow's margin scores 1e6
+proc pin_score {state direction start_end_hold} {
+    set score -1e9
+    foreach side {top hold} {
+        if {[dict exists $state ${side}_short]} {
+            set score [expr {max($score, [dict get $state ${side}_short])}]
+        }
+    }
+    if {$direction eq "output"} {
+        set floor [expr {min($start_end_hold, $::env(HOLD_SLACK_MARGIN))}]
+        if {[dict get $state end_hold] < $floor} {
+            return 1e6
+        }
+    }
+    return $score
+}
+
+proc state_text {state} {
+    set parts {}
+    foreach key {top hold end_hold} {
+        if {[dict exists $state $key]} {
+            lappend parts [format "%s %.1f" $key [dict get $state $key]]
+        }
+    }
+    return [join $parts ", "]
+}
+
+set plan {}
+set report {}
+# Buffers put back after a tried removal get new names; the plan names the
+# start's instance
+set ::undo_count 0
+set ::original_name {}
+proc original {name} {
+    if {[dict exists $::original_name $name]} {
+        return [dict get $::original_name $name]
+    }
+    return $name
+}
+
+proc search_pin {key} {
+    global margins buffer_masters plan report inserted step
+    lassign [split $key /] copy pin
+    set pin_name $copy/$pin
+    set direction [dict get $margins $key direction]
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        error "no pin $pin_name"
+    }
+    set chain [expr {$direction eq "input" ? [input_chain $iterm] : [output_chain $iterm]}]
+    set from_port [expr {$direction eq "input" && [chain_from_port $chain $iterm]}]
+    # The chain's nets are estimated from here on, so that every measure of
+    # this pin uses the same estimate
+    estimate_nets [chain_nets $iterm $chain $direction]
+    set base [pin_measures $pin_name]
+    set state [pin_state $key $pin_name $direction $chain $base]
+    set start_end_hold [expr {$direction eq "output" ? [dict get $state end_hold] : 0}]
+    set score [pin_score $state $direction $start_end_hold]
+    set start_text [state_text $state]
+    puts [format "ECO pin %s (%s): chain %s%s; start %s, shortfall %.1f ps" $pin_name $direction \
+        [expr {[llength $chain] ? [join $chain " "] : "none"}] [expr {$from_port ? " from a port" : ""}] \
+        $start_text $score]
+    set changes 0
+    set pin_plan {}
+    while {$score > 0 && $changes < $::env(ECO_MAX_CHANGES)} {
+        set best {}
+        set best_score $score
+        # Resize each buffer of the chain
+        foreach name $chain {
+            set inst [[ord::get_db_block] findInst $name]
+            set original [[$inst getMaster] getName]
+            foreach master $buffer_masters {
+                if {$master eq $original} continue
+                do_resize $name $master
+                set trial [pin_score [pin_state $key $pin_name $direction $chain $base] $direction $start_end_hold]
+                if {$trial < $best_score - 0.5} {
+                    set best [list resize $name $master]
+                    set best_score $trial
+                }
+            }
+            do_resize $name $original
+        }
+        # Remove a buffer after the port buffer (choose only: the removal is
+        # undone by a new buffer of the same cell in the same place)
+        if {$step eq "choose"} {
+            set removable [expr {$from_port ? [lrange $chain 0 end-1] : $chain}]
+            foreach name $removable {
+                set inst [[ord::get_db_block] findInst $name]
+                set master [[$inst getMaster] getName]
+                lassign [$inst getLocation] x y
+                set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+                set index [lsearch -exact $chain $name]
+                set trial_chain [lreplace $chain $index $index]
+                # The load of the removed buffer, to put it back ahead of
+                set out_net [[$inst findITerm Y] getNet]
+                lassign [net_ends $out_net] drivers loads
+                set load [lindex $loads 0]
+                do_remove $name
+                set trial [pin_score [pin_state $key $pin_name $direction $trial_chain $base] $direction \
+                    $start_end_hold]
+                set back [do_insert [iterm_name $load] $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+                    eco_undo_[incr ::undo_count]]
+                set chain [lreplace $chain $index $index $back]
+                dict set ::original_name $back [original $name]
+                if {$trial < $best_score - 0.5} {
+                    set best [list remove $back [original $name]]
+                    set best_score $trial
+                }
+            }
+        }
+        # A buffer ahead of an input pin, in its place
+        if {$direction eq "input"} {
+            lassign [insert_location $pin_name] px py
+            foreach master $buffer_masters {
+                set name eco_budget_trial
+                set new [do_insert $pin_name $master $px $py $name]
+                set trial_chain [linsert $chain 0 $new]
+                set trial [pin_score [pin_state $key $pin_name $direction $trial_chain $base] $direction \
+                    $start_end_hold]
+                do_remove $new
+                if {$trial < $best_score - 0.5} {
+                    set best [list insert $pin_name $master]
+                    set best_score $trial
+                }
+            }
+        }
+        if {![llength $best]} break
+        # Make the best change for good
+        switch [lindex $best 0] {
+            resize {
+                lassign $best - name master
+                do_resize $name $master
+                lappend pin_plan [list resize [original $name] $master]
+            }
+            remove {
+                lassign $best - name original
+                do_remove $name
+                set chain [lsearch -all -inline -not -exact $chain $name]
+                lappend pin_plan [list remove $original]
+            }
+            insert {
+                lassign $best - load master
+                lassign [insert_location $load] px py
+                set name eco_budget_buf_[incr inserted]
+                set new [do_insert $load $master $px $py $name]
+                set chain [linsert $chain 0 $new]
+                lappend pin_plan [list insert $load $master $name]
+            }
+        }
+        set state [pin_state $key $pin_name $direction $chain $base]
+        set score [pin_score $state $direction $start_end_hold]
+        incr changes
+        puts [format "ECO pin %s: %s; now %s, shortfall %.1f ps" $pin_name $best [state_text $state] $score]
+    }
+    lappend plan {*}$pin_plan
+    lappend report [list $pin_name $direction $start_text [state_text $state] $score [llength $pin_plan]]
+}
+
+# ---------------------------------------------------------------------------
+# choose: the plan
+# ---------------------------------------------------------------------------
+
+if {$step eq "choose"} {
+    foreach key $targets {
+        search_pin $key
+    }
+    set handle [open $::env(ECO_PLAN).new w]
+    puts $handle "# Changes of the pin-budget ECO, in the order made, written by flow/vcor_top/eco_budgets.tcl"
+    puts $handle "# from the flat margins of $::env(ECO_MARGINS)"
+    foreach change $plan {
+        puts $handle $change
+    }
+    close $handle
+    file rename -force $::env(ECO_PLAN).new $::env(ECO_PLAN)
+    set handle [open $report_dir/7_eco_choose.txt w]
+    foreach entry $report {
+        lassign $entry pin direction before after score count
+        puts $handle [format "%s\t%s\tbefore: %s\tafter: %s\tshortfall %.1f\tchanges %d" $pin $direction $before \
+            $after $score $count]
+    }
+    close $handle
+    puts "ECO plan: [llength $plan] changes for [llength $targets] pins in $::env(ECO_PLAN)"
+    exit
+}
+
+# ---------------------------------------------------------------------------
+# apply: the planned changes, then placement, routing and fill
+# ---------------------------------------------------------------------------
+
+# The incremental global router follows the changes from here
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+set handle [open $::env(ECO_PLAN)]
+set plan_lines [split [read $handle] "\n"]
+close $handle
+set counts {resize 0 remove 0 insert 0}
+foreach line $plan_lines {
+    if {[string trim $line] eq "" || [string match "#*" $line]} continue
+    switch [lindex $line 0] {
+        resize {
+            lassign $line - name master
+            do_resize $name $master
+            note_changed_inst $name
+        }
+        remove {
+            lassign $line - name
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "plan: no instance $name"
+            }
+            lassign [do_remove $name] in_net out_net
+            lappend removed_names $name
+            # The surviving net keeps the input net's name or the output's
+            foreach net_name [list $in_net $out_net] {
+                if {[$block findNet $net_name] ne "NULL" && [lsearch -exact $changed_nets $net_name] < 0} {
+                    lappend changed_nets $net_name
+                }
+            }
+        }
+        insert {
+            lassign $line - load master name
+            lassign [insert_location $load] px py
+            set new [do_insert $load $master $px $py $name]
+            note_changed_inst $new
+        }
+        default {
+            error "plan: cannot read '$line'"
+        }
+    }
+    dict incr counts [lindex $line 0]
+}
+puts "ECO applied: [dict get $counts resize] resized, [dict get $counts remove] removed, [dict get $counts insert] inserted"
+
+# Margins as planned, measured again on the applied changes
+foreach key $targets {
+    lassign [split $key /] copy pin
+    set iterm [$block findITerm $key]
+    set direction [dict get $margins $key direction]
+    set chain [expr {$direction eq "input" ? [input_chain $iterm] : [output_chain $iterm]}]
+    estimate_nets [chain_nets $iterm $chain $direction]
+}
+report_corner_slacks $report_dir/7_eco_slack_estimate.txt
+
+# Legalize the new and resized cells alone. Fill is taken out only where they
+# stand, and every other cell is locked.
+set dbu [$block getDbUnitsPerMicron]
+set fill_masters $::env(FILL_CELLS)
+set moving {}
+foreach name $changed_insts {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lappend moving $inst
+}
+set fill_cells {}
+foreach other [$block getInsts] {
+    if {[lsearch -exact $fill_masters [[$other getMaster] getName]] >= 0} {
+        set obox [$other getBBox]
+        lappend fill_cells [list $other [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]
+    }
+}
+set fill_removed 0
+set fill_gone {}
+foreach inst $moving {
+    # The cell's own width on each side of it and 2 um more, over the rows
+    # within 1.5 um of it
+    set box [$inst getBBox]
+    set width [$box getDX]
+    set x0 [expr {[$box xMin] - $width - 2 * $dbu}]
+    set x1 [expr {[$box xMax] + $width + 2 * $dbu}]
+    set y0 [expr {[$box yMin] - int(1.5 * $dbu)}]
+    set y1 [expr {[$box yMax] + int(1.5 * $dbu)}]
+    foreach entry $fill_cells {
+        lassign $entry other ox0 oy0 ox1 oy1
+        if {[dict exists $fill_gone $other]} continue
+        if {$ox1 > $x0 && $ox0 < $x1 && $oy1 > $y0 && $oy0 < $y1} {
+            dict set fill_gone $other 1
+            odb::dbInst_destroy $other
+            incr fill_removed
+        }
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[lsearch -exact $changed_insts [$inst getName]] >= 0} {
+        if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+            $inst setPlacementStatus PLACED
+        }
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "ECO legalization: [llength $moving] new or resized cells, [llength $locked] locked, $fill_removed fill cells taken out"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $moving {
+    note_nets_of $inst
+}
+
+# Wires of every net whose pins changed or moved are destroyed and routed again
+set rerouted 0
+foreach net_name $changed_nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "ECO routing: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+detailed_route -output_drc $report_dir/7_eco_drc.rpt \
+    -output_maze $build_dir/7_eco_maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+    -verbose 1
+set markers 0
+if {[file exists $report_dir/7_eco_drc.rpt]} {
+    set handle [open $report_dir/7_eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+
+# Fill in the gaps again, then the final database and its views
+filler_placement $fill_masters
+check_placement -verbose -report_file_name $report_dir/7_eco_placement.rpt
+global_connect
+
+set out [open $report_dir/7_eco.txt w]
+puts $out "eco_resized [dict get $counts resize]"
+puts $out "eco_removed [dict get $counts remove]"
+puts $out "eco_inserted [dict get $counts insert]"
+puts $out "eco_fill_taken_out $fill_removed"
+puts $out "eco_nets_rerouted $rerouted"
+puts $out "router_markers $markers"
+close $out
+puts "ECO router markers: $markers"
+
+write_db $build_dir/$::env(ECO_NAME).odb
+write_def $build_dir/$::env(ECO_NAME).def
+set physical {}
+foreach master [concat $::env(FILL_CELLS) $::env(TAP_CELL)] {
+    lappend physical $master
+}
+write_verilog -remove_cells $physical $build_dir/$::env(ECO_NAME).v
+
+# Extraction as the final stage makes it (the database is written first,
+# since extraction drops the router's patches)
+set tech [ord::get_db_tech]
+foreach {layer ohms} $::env(CUT_RESISTANCE) {
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer ne "NULL"} {
+        $tech_layer setResistance $ohms
+    }
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build_dir/$::env(ECO_NAME).spef
