@@ -21,7 +21,9 @@ CHECK_THREADS    ?= 4
 CHECK_TIMEOUT    ?= 3600
 SIGNOFF_PART_OUT ?= build/signoff/vcor_part
 SIGNOFF_TOP_OUT  ?= build/signoff/vcor_top
-FLOW_FINAL       := 6_final
+FLOW_FINAL       ?= 6_final
+# The top's final stage for CHECK_SOURCE=flow (7_eco: the pin-budget ECO's database)
+TOP_FLOW_FINAL   ?= $(FLOW_FINAL)
 
 ifeq ($(CHECK_SOURCE),signoff)
 CHECK_PART_NETLIST := $(SIGNOFF_PART_OUT)/layout/final.v
@@ -32,9 +34,9 @@ CHECK_PARASITICS   := --part-spef slow=$(SIGNOFF_PART_OUT)/parasitics/SS.spef --
 CHECK_CLOCKS       := propagated
 else ifeq ($(CHECK_SOURCE),flow)
 CHECK_PART_NETLIST := build/vcor_part/$(FLOW_FINAL).v
-CHECK_TOP_NETLIST  := build/vcor_top/$(FLOW_FINAL).v
-CHECK_TOP_DEF      := build/vcor_top/$(FLOW_FINAL).def
-CHECK_PARASITICS   := --part-spef all=build/vcor_part/$(FLOW_FINAL).spef --top-spef all=build/vcor_top/$(FLOW_FINAL).spef
+CHECK_TOP_NETLIST  := build/vcor_top/$(TOP_FLOW_FINAL).v
+CHECK_TOP_DEF      := build/vcor_top/$(TOP_FLOW_FINAL).def
+CHECK_PARASITICS   := --part-spef all=build/vcor_part/$(FLOW_FINAL).spef --top-spef all=build/vcor_top/$(TOP_FLOW_FINAL).spef
 CHECK_CLOCKS       := propagated
 else ifeq ($(CHECK_SOURCE),placed)
 CHECK_PART_NETLIST := $(CHECKS_DIR)/placed/vcor_part.v

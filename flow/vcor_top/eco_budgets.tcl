@@ -348,41 +348,159 @@ proc note_nets_of {inst} {
     }
 }
 
-proc do_resize {name master} {
+# The changes are made on the database itself, which the timer follows: the
+# resizer's commands would re-estimate nets that sign-off's parasitics hold
+# (EST-0104 with parasitics read from a file). The nets that a change makes
+# or joins are estimated by estimate_nets.
+
+proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
         error "no instance $name"
     }
-    replace_cell [get_cells $name] $master
+    return $inst
 }
 
-# Removes a buffer; returns the names of its input and output nets before
+proc do_resize {name master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "no cell $master_name"
+    }
+    [find_inst $name] swapMaster $master
+}
+
+# Takes a buffer out of its chain: its loads move to the net that drives it,
+# and the buffer is left unconnected. Returns what undo_bypass needs.
+proc do_bypass {name} {
+    set inst [find_inst $name]
+    set in_iterm [$inst findITerm A]
+    set out_iterm [$inst findITerm Y]
+    set in_net [$in_iterm getNet]
+    set out_net [$out_iterm getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL"} {
+        error "buffer $name is not connected"
+    }
+    if {[llength [$out_net getBTerms]]} {
+        error "buffer $name drives a port"
+    }
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {$iterm eq $out_iterm || [$iterm getSigType] in {POWER GROUND}} continue
+        lappend loads $iterm
+    }
+    $out_iterm disconnect
+    $in_iterm disconnect
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    return [list $name [$in_net getName] [$out_net getName] $loads]
+}
+
+proc undo_bypass {bypass} {
+    lassign $bypass name in_name out_name loads
+    set block [ord::get_db_block]
+    set inst [find_inst $name]
+    set in_net [$block findNet $in_name]
+    set out_net [$block findNet $out_name]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out_net
+    }
+    [$inst findITerm A] connect $in_net
+    [$inst findITerm Y] connect $out_net
+}
+
+# Removes a buffer for good: it is taken out of its chain now and destroyed by
+# destroy_bypassed once the timer is no longer asked (a destroyed instance
+# left the timer's graph with a dead pin). Returns the net that takes its loads.
+set bypassed {}
 proc do_remove {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        error "no instance $name"
+    set bypass [do_bypass $name]
+    lappend ::bypassed $bypass
+    return [lindex $bypass 1]
+}
+
+proc destroy_bypassed {} {
+    set block [ord::get_db_block]
+    foreach bypass $::bypassed {
+        lassign $bypass name in_name out_name
+        odb::dbInst_destroy [find_inst $name]
+        set net [$block findNet $out_name]
+        if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+            odb::dbNet_destroy $net
+        }
     }
-    set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
-    # remove_buffers with an empty or unmatched argument strips every buffer,
-    # the clock tree too: name exactly one buffer
-    set cells [get_cells -quiet $name]
-    if {[llength $cells] != 1 || [get_full_name [lindex $cells 0]] ne $name} {
-        error "buffer $name is not found by the timer"
-    }
-    remove_buffers $name
-    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
-        error "buffer $name was not removed"
-    }
-    return $nets
+    set count [llength $::bypassed]
+    set ::bypassed {}
+    return $count
 }
 
 # Inserts a buffer ahead of one load pin, at a location (um); returns its name
-proc do_insert {load_pin master x y name} {
-    insert_buffer -buffer_cell $master -load_pins [list $load_pin] -location [list $x $y] \
-        -buffer_name $name -net_name ${name}_net
-    set net [[[ord::get_db_block] findITerm $load_pin] getNet]
-    set driver [lindex [lindex [net_ends $net] 0] 0]
-    return [[$driver getInst] getName]
+proc do_insert {load_pin master_name x y name} {
+    set block [ord::get_db_block]
+    set load [$block findITerm $load_pin]
+    if {$load eq "NULL"} {
+        error "no pin $load_pin"
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "no cell $master_name"
+    }
+    if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+        error "$name is taken"
+    }
+    set net [$load getNet]
+    set inst [odb::dbInst_create $block $master $name]
+    set dbu [$block getDbUnitsPerMicron]
+    $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $load disconnect
+    $load connect $new_net
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $new_net
+    return $name
+}
+
+# One spare buffer, made once, is put ahead of an input pin for each trial and
+# taken out again; it stays unconnected afterwards and is never written
+set trial_inst ""
+proc trial_attach {load_pin master_name x y} {
+    set block [ord::get_db_block]
+    if {$::trial_inst eq ""} {
+        set ::trial_inst [do_insert $load_pin $master_name $x $y eco_budget_trial]
+        return $::trial_inst
+    }
+    set inst [find_inst $::trial_inst]
+    do_resize $::trial_inst $master_name
+    set dbu [$block getDbUnitsPerMicron]
+    $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    set load [$block findITerm $load_pin]
+    set net [$load getNet]
+    set trial_net [$block findNet ${::trial_inst}_net]
+    $load disconnect
+    $load connect $trial_net
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $trial_net
+    return $::trial_inst
+}
+
+proc trial_detach {} {
+    set inst [find_inst $::trial_inst]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] eq $inst || [$iterm getSigType] in {POWER GROUND}} continue
+        lappend loads $iterm
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
 }
 
 # Location (um) of a pin's instance terminal
@@ -479,17 +597,6 @@ proc state_text {state} {
 
 set plan {}
 set report {}
-# Buffers put back after a tried removal get new names; the plan names the
-# start's instance
-set ::undo_count 0
-set ::original_name {}
-proc original {name} {
-    if {[dict exists $::original_name $name]} {
-        return [dict get $::original_name $name]
-    }
-    return $name
-}
-
 proc search_pin {key} {
     global margins buffer_masters plan report inserted step
     lassign [split $key /] copy pin
@@ -532,44 +639,37 @@ proc search_pin {key} {
             }
             do_resize $name $original
         }
-        # Remove a buffer after the port buffer (choose only: the removal is
-        # undone by a new buffer of the same cell in the same place)
-        if {$step eq "choose"} {
-            set removable [expr {$from_port ? [lrange $chain 0 end-1] : $chain}]
-            foreach name $removable {
-                set inst [[ord::get_db_block] findInst $name]
-                set master [[$inst getMaster] getName]
-                lassign [$inst getLocation] x y
-                set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-                set index [lsearch -exact $chain $name]
-                set trial_chain [lreplace $chain $index $index]
-                # The load of the removed buffer, to put it back ahead of
-                set out_net [[$inst findITerm Y] getNet]
-                lassign [net_ends $out_net] drivers loads
-                set load [lindex $loads 0]
-                do_remove $name
-                set trial [pin_score [pin_state $key $pin_name $direction $trial_chain $base] $direction \
-                    $start_end_hold]
-                set back [do_insert [iterm_name $load] $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-                    eco_undo_[incr ::undo_count]]
-                set chain [lreplace $chain $index $index $back]
-                dict set ::original_name $back [original $name]
-                if {$trial < $best_score - 0.5} {
-                    set best [list remove $back [original $name]]
-                    set best_score $trial
-                }
+        # Take out a buffer that is no port's buffer
+        set removable {}
+        foreach name $chain {
+            set inst [find_inst $name]
+            if {![llength [[[$inst findITerm A] getNet] getBTerms]] && ![llength [[[$inst findITerm Y] getNet] getBTerms]]} {
+                lappend removable $name
             }
         }
+        foreach name $removable {
+            set index [lsearch -exact $chain $name]
+            set trial_chain [lreplace $chain $index $index]
+            set bypass [do_bypass $name]
+            set trial [pin_score [pin_state $key $pin_name $direction $trial_chain $base] $direction $start_end_hold]
+            undo_bypass $bypass
+            if {$trial < $best_score - 0.5} {
+                set best [list remove $name]
+                set best_score $trial
+            }
+        }
+        # Nets joined and split again keep their estimates only once estimated again
+        estimate_nets [chain_nets $iterm $chain $direction]
         # A buffer ahead of an input pin, in its place
         if {$direction eq "input"} {
             lassign [insert_location $pin_name] px py
             foreach master $buffer_masters {
-                set name eco_budget_trial
-                set new [do_insert $pin_name $master $px $py $name]
+                set new [trial_attach $pin_name $master $px $py]
                 set trial_chain [linsert $chain 0 $new]
                 set trial [pin_score [pin_state $key $pin_name $direction $trial_chain $base] $direction \
                     $start_end_hold]
-                do_remove $new
+                trial_detach
+                estimate_nets [list [$iterm getNet]]
                 if {$trial < $best_score - 0.5} {
                     set best [list insert $pin_name $master]
                     set best_score $trial
@@ -582,13 +682,13 @@ proc search_pin {key} {
             resize {
                 lassign $best - name master
                 do_resize $name $master
-                lappend pin_plan [list resize [original $name] $master]
+                lappend pin_plan [list resize $name $master]
             }
             remove {
-                lassign $best - name original
+                lassign $best - name
                 do_remove $name
                 set chain [lsearch -all -inline -not -exact $chain $name]
-                lappend pin_plan [list remove $original]
+                lappend pin_plan [list remove $name]
             }
             insert {
                 lassign $best - load master
@@ -652,6 +752,16 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Each target's measures before the changes, on its chain's estimated nets
+set bases {}
+foreach key $targets {
+    set iterm [$block findITerm $key]
+    set direction [dict get $margins $key direction]
+    set chain [expr {$direction eq "input" ? [input_chain $iterm] : [output_chain $iterm]}]
+    estimate_nets [chain_nets $iterm $chain $direction]
+    dict set bases $key [pin_measures $key]
+}
+
 set handle [open $::env(ECO_PLAN)]
 set plan_lines [split [read $handle] "\n"]
 close $handle
@@ -670,13 +780,11 @@ foreach line $plan_lines {
             if {$inst eq "NULL"} {
                 error "plan: no instance $name"
             }
-            lassign [do_remove $name] in_net out_net
+            set net_name [do_remove $name]
             lappend removed_names $name
-            # The surviving net keeps the input net's name or the output's
-            foreach net_name [list $in_net $out_net] {
-                if {[$block findNet $net_name] ne "NULL" && [lsearch -exact $changed_nets $net_name] < 0} {
-                    lappend changed_nets $net_name
-                }
+            # The net that took the buffer's loads is routed again
+            if {[lsearch -exact $changed_nets $net_name] < 0} {
+                lappend changed_nets $net_name
             }
         }
         insert {
@@ -694,14 +802,18 @@ foreach line $plan_lines {
 puts "ECO applied: [dict get $counts resize] resized, [dict get $counts remove] removed, [dict get $counts insert] inserted"
 
 # Margins as planned, measured again on the applied changes
+set handle [open $report_dir/7_eco_apply.txt w]
 foreach key $targets {
-    lassign [split $key /] copy pin
     set iterm [$block findITerm $key]
     set direction [dict get $margins $key direction]
     set chain [expr {$direction eq "input" ? [input_chain $iterm] : [output_chain $iterm]}]
-    estimate_nets [chain_nets $iterm $chain $direction]
+    set state [pin_state $key $key $direction $chain [dict get $bases $key]]
+    puts "ECO pin $key after the changes (estimate): [state_text $state]; chain [join $chain { }]"
+    puts $handle "$key\t[state_text $state]\tchain [join $chain { }]"
 }
+close $handle
 report_corner_slacks $report_dir/7_eco_slack_estimate.txt
+puts "ECO removed buffers destroyed: [destroy_bypassed]"
 
 # Legalize the new and resized cells alone. Fill is taken out only where they
 # stand, and every other cell is locked.
