@@ -59,9 +59,11 @@ $(BUILD_DIR)/$(ECO1_NAME).inputs: $(BUILD_DIR)/6_final.odb $(ECO1_MARGINS) FORCE
 
 # Choose the changes, then make them, place, route and fill
 $(BUILD_DIR)/$(ECO1_NAME)_plan.txt: $(BUILD_DIR)/$(ECO1_NAME).inputs
-	export ECO_STEP=choose $(ECO1_ENV); $(call openroad,flow/vcor_top/eco_budgets.tcl,$(ECO1_NAME)_choose)
+	export ECO_STEP=choose ECO_LOG=$(LOG_DIR)/$(ECO1_NAME)_choose.log $(ECO1_ENV); \
+	  $(call openroad,flow/vcor_top/eco_budgets.tcl,$(ECO1_NAME)_choose)
 $(ECO1_FILES) &: $(BUILD_DIR)/$(ECO1_NAME)_plan.txt
-	export ECO_STEP=apply $(ECO1_ENV); $(call openroad,flow/vcor_top/eco_budgets.tcl,$(ECO1_NAME))
+	export ECO_STEP=apply ECO_LOG=$(LOG_DIR)/$(ECO1_NAME).log $(ECO1_ENV); \
+	  $(call openroad,flow/vcor_top/eco_budgets.tcl,$(ECO1_NAME))
 
 $(BUILD_DIR)/$(ECO1_NAME).gds.inputs: $(BUILD_DIR)/$(ECO1_NAME).def $(LEVEL_GDS) FORCE
 	$(call stamp,$< $(LAYOUT_MK) scripts/stream_gds.py $(LEVEL_GDS) $(KIT_GDS),$(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(LEVEL_LEFS) $(GDS_ALLOW_EMPTY))

@@ -43,7 +43,7 @@ set ::clock_tree_built 1
 fconfigure stdout -buffering line
 
 foreach name {ECO_STEP ECO_START ECO_SPEF_SLOW ECO_SPEF_FAST ECO_MARGINS ECO_PLAN ECO_NAME ECO_GUARD_SETUP
-              ECO_GUARD_HOLD ECO_MAX_CHANGES} {
+              ECO_GUARD_HOLD ECO_MAX_CHANGES ECO_LOG} {
     if {![info exists ::env($name)]} {
         error "$name is not set"
     }
@@ -815,9 +815,11 @@ close $handle
 report_corner_slacks $report_dir/7_eco_slack_estimate.txt
 puts "ECO removed buffers destroyed: [destroy_bypassed]"
 
-# Legalize the new and resized cells alone. Fill is taken out only where they
-# stand, and every other cell is locked.
-set dbu [$block getDbUnitsPerMicron]
+# Legalize the new and resized cells alone, with every other cell locked.
+# Fill is taken out everywhere and put back after routing, so that the router
+# sees the cells as the flow's router did (with fill in place, it read the
+# clock root's double spacing against the fill cells' supply pins as 15
+# spacing markers in a trial on the partition)
 set fill_masters $::env(FILL_CELLS)
 set moving {}
 foreach name $changed_insts {
@@ -825,34 +827,13 @@ foreach name $changed_insts {
     if {$inst eq "NULL"} continue
     lappend moving $inst
 }
-set fill_cells {}
-foreach other [$block getInsts] {
-    if {[lsearch -exact $fill_masters [[$other getMaster] getName]] >= 0} {
-        set obox [$other getBBox]
-        lappend fill_cells [list $other [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]
-    }
-}
 set fill_removed 0
-set fill_gone {}
-foreach inst $moving {
-    # The cell's own width on each side of it and 2 um more, over the rows
-    # within 1.5 um of it
-    set box [$inst getBBox]
-    set width [$box getDX]
-    set x0 [expr {[$box xMin] - $width - 2 * $dbu}]
-    set x1 [expr {[$box xMax] + $width + 2 * $dbu}]
-    set y0 [expr {[$box yMin] - int(1.5 * $dbu)}]
-    set y1 [expr {[$box yMax] + int(1.5 * $dbu)}]
-    foreach entry $fill_cells {
-        lassign $entry other ox0 oy0 ox1 oy1
-        if {[dict exists $fill_gone $other]} continue
-        if {$ox1 > $x0 && $ox0 < $x1 && $oy1 > $y0 && $oy0 < $y1} {
-            dict set fill_gone $other 1
-            odb::dbInst_destroy $other
-            incr fill_removed
-        }
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
+        incr fill_removed
     }
 }
+remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
@@ -889,10 +870,63 @@ foreach net_name $changed_nets {
 }
 puts "ECO routing: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
-detailed_route -output_drc $report_dir/7_eco_drc.rpt \
-    -output_maze $build_dir/7_eco_maze.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-    -verbose 1
+# The clock tree's nets carry the tree's non-default rule (double spacing).
+# Read again from the database, the router finds that rule broken against
+# the supply rails where the flow's router had finished clean (15 markers on
+# the untouched clock root in a trial on the partition) and spends every
+# iteration moving clock wires. No clock net changes here, so the rule is
+# taken off the nets for this route and put back after it.
+set ndr_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend ndr_nets [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+}
+puts "ECO routing: non-default rule taken off [llength $ndr_nets] clock nets for the route"
+
+# The router can stop on a pin that it finds no access point for (DRT-1231),
+# on a net that the ECO did not touch, whose old wires block the access: that
+# net's wires are destroyed too, and the router runs again
+set route_attempts 0
+while {1} {
+    incr route_attempts
+    set status [catch {
+        detailed_route -output_drc $report_dir/7_eco_drc.rpt \
+            -output_maze $build_dir/7_eco_maze.log \
+            -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+            -verbose 1
+    } message]
+    if {!$status} break
+    if {$route_attempts >= 4 || ![regexp {DRT-1231} $message]} {
+        error "detailed route: $message"
+    }
+    set log [open $::env(ECO_LOG)]
+    set text [read $log]
+    close $log
+    set cleared 0
+    foreach {- pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+            lappend changed_nets [$net getName]
+            puts "ECO routing: wires of [$net getName] destroyed, its pin $pin_name had no access point"
+        }
+    }
+    if {!$cleared} {
+        error "detailed route: $message, and no wire to destroy"
+    }
+}
+set changed_nets [lsort -unique $changed_nets]
+set rerouted [llength $changed_nets]
+foreach entry $ndr_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+}
 set markers 0
 if {[file exists $report_dir/7_eco_drc.rpt]} {
     set handle [open $report_dir/7_eco_drc.rpt]
@@ -911,6 +945,7 @@ puts $out "eco_removed [dict get $counts remove]"
 puts $out "eco_inserted [dict get $counts insert]"
 puts $out "eco_fill_taken_out $fill_removed"
 puts $out "eco_nets_rerouted $rerouted"
+puts $out "eco_route_attempts $route_attempts"
 puts $out "router_markers $markers"
 close $out
 puts "ECO router markers: $markers"
