@@ -31,7 +31,7 @@ ECO1_ENV         := ECO_START=$(ECO1_DIR)/6_final.odb ECO_SPEF_SLOW=$(ECO1_START
 ECO1_FILES       := $(ECO1_DIR)/$(ECO1_NAME).odb $(ECO1_DIR)/$(ECO1_NAME).def $(ECO1_DIR)/$(ECO1_NAME).v \
                     $(ECO1_DIR)/$(ECO1_NAME).spef
 
-.PHONY: eco1 eco1-margins
+.PHONY: eco1 eco1-margins report-port-skew
 
 eco1:
 	$(MAKE) $(ECO1_DIR)/$(ECO1_NAME).gds LEVEL=vcor_top
@@ -73,3 +73,13 @@ $(BUILD_DIR)/$(ECO1_NAME).gds: $(BUILD_DIR)/$(ECO1_NAME).gds.inputs
 	  -rd gds_files="$(abspath $(KIT_GDS) $(LEVEL_GDS))" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  > $(LOG_DIR)/$(ECO1_NAME)_gds.log 2>&1 || { tail -30 $(LOG_DIR)/$(ECO1_NAME)_gds.log; exit 1; }
 endif
+
+# The clock arrival at the top's port registers on sign-off's slow parasitics of release 1.0, with the clock path of
+# the earliest and latest and of the normalization pipeline's valid[4] register (a report for runs/, not a check)
+SKEW_PINS ?= u_readout.u_norm.valid?4?*/CLK
+report-port-skew:
+	@mkdir -p build/vcor_top/reports
+	$(MAKE) tcl LEVEL=vcor_top SCRIPT=scripts/port_skew.tcl FLOW_CORNERS=slow SKEW_DB=build/vcor_top/6_final.odb \
+	  SKEW_SPEF=$(ECO1_START_OUT)/parasitics/SS.spef SKEW_CORNER=slow SKEW_PINS='$(SKEW_PINS)' \
+	  > build/vcor_top/reports/port_skew.txt 2>&1 || { tail -20 build/vcor_top/reports/port_skew.txt; exit 1; }
+	grep -v -E '^\[(INFO|WARNING)' build/vcor_top/reports/port_skew.txt | grep -A200 '^SKEW corner' | head -80

@@ -7,7 +7,7 @@
 # and the clock path of the earliest and the latest: every stage with its
 # cell, delay, the slew at its input and the Manhattan distance from the
 # stage before. Run with: make tcl LEVEL=vcor_top SCRIPT=scripts/port_skew.tcl
-# FLOW_CORNERS=slow SKEW_DB=... SKEW_SPEF=... (see mk/eco1.mk, report-port-skew).
+# FLOW_CORNERS=slow SKEW_DB=... SKEW_SPEF=... SKEW_CORNER=slow, or make report-port-skew (mk/eco1.mk).
 source flow/common.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
@@ -139,10 +139,19 @@ foreach {label entry} [list earliest [lindex $sorted 0] latest [lindex $sorted e
         puts "  clock path not read: $message"
     }
 }
-foreach name [split [expr {[info exists ::env(SKEW_PINS)] ? $::env(SKEW_PINS) : ""}] ,] {
-    if {$name eq ""} continue
-    puts "SKEW clock path of $name:"
-    if {[catch {clock_path $name} message]} {
-        puts "  clock path not read: $message"
+# SKEW_PINS: patterns of further clock pins, comma-separated (? and * match)
+foreach pattern [split [expr {[info exists ::env(SKEW_PINS)] ? $::env(SKEW_PINS) : ""}] ,] {
+    if {$pattern eq ""} continue
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} {
+        puts "SKEW no clock pin matches $pattern"
+        continue
+    }
+    foreach pin [lrange $pins 0 2] {
+        set name [get_full_name $pin]
+        puts "SKEW clock path of $name:"
+        if {[catch {clock_path $name} message]} {
+            puts "  clock path not read: $message"
+        }
     }
 }
