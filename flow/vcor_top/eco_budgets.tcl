@@ -652,11 +652,30 @@ proc search_pin {key} {
             set trial_chain [lreplace $chain $index $index]
             set bypass [do_bypass $name]
             set trial [pin_score [pin_state $key $pin_name $direction $trial_chain $base] $direction $start_end_hold]
-            undo_bypass $bypass
             if {$trial < $best_score - 0.5} {
                 set best [list remove $name]
                 set best_score $trial
             }
+            # With the buffer that now drives the joined net resized too: the
+            # chain's next buffer towards the port (input) or the one before
+            # it (output)
+            set up [expr {$direction eq "input" ? $index + 1 : $index - 1}]
+            if {$up >= 0 && $up < [llength $chain]} {
+                set up_name [lindex $chain $up]
+                set up_master [[[find_inst $up_name] getMaster] getName]
+                foreach master $buffer_masters {
+                    if {$master eq $up_master} continue
+                    do_resize $up_name $master
+                    set trial [pin_score [pin_state $key $pin_name $direction $trial_chain $base] $direction \
+                        $start_end_hold]
+                    if {$trial < $best_score - 0.5} {
+                        set best [list remove_resize $name $up_name $master]
+                        set best_score $trial
+                    }
+                }
+                do_resize $up_name $up_master
+            }
+            undo_bypass $bypass
         }
         # Nets joined and split again keep their estimates only once estimated again
         estimate_nets [chain_nets $iterm $chain $direction]
@@ -689,6 +708,13 @@ proc search_pin {key} {
                 do_remove $name
                 set chain [lsearch -all -inline -not -exact $chain $name]
                 lappend pin_plan [list remove $name]
+            }
+            remove_resize {
+                lassign $best - name up_name master
+                do_remove $name
+                set chain [lsearch -all -inline -not -exact $chain $name]
+                do_resize $up_name $master
+                lappend pin_plan [list remove $name] [list resize $up_name $master]
             }
             insert {
                 lassign $best - load master
