@@ -7,7 +7,9 @@
 #
 # The source folders are variables, so that a copy of the routed outputs can
 # stand in for build/:
-#   HANDOFF_PART_DIR, HANDOFF_TOP_DIR          each level's 6_final files and the partition's views
+#   HANDOFF_PART_DIR, HANDOFF_TOP_DIR          each level's final files and the partition's views
+#   HANDOFF_TOP_STAGE                          the top's final stage: 7_eco, the pin-budget ECO of release 1.1
+#                                              (6_final gives release 1.0's views)
 #   HANDOFF_PART_SIGNOFF, HANDOFF_TOP_SIGNOFF  each level's last full sign-off run (netlists, parasitics)
 #   HANDOFF_CONSTRAINTS                        the SDC of both levels
 
@@ -16,7 +18,8 @@ HANDOFF_WORK         ?= $(HANDOFF_DIR).work
 HANDOFF_PART_DIR     ?= build/vcor_part
 HANDOFF_TOP_DIR      ?= build/vcor_top
 HANDOFF_PART_SIGNOFF ?= build/signoff/vcor_part
-HANDOFF_TOP_SIGNOFF  ?= build/signoff/vcor_top
+HANDOFF_TOP_STAGE    ?= 7_eco
+HANDOFF_TOP_SIGNOFF  ?= $(if $(filter 7_eco,$(HANDOFF_TOP_STAGE)),build/signoff/vcor_top_eco1,build/signoff/vcor_top)
 HANDOFF_CONSTRAINTS  ?= constraints
 HANDOFF_JOBS         ?= 3
 
@@ -48,7 +51,7 @@ handoff: $(HANDOFF_VIEWS)
 handoff_copy = mkdir -p $(@D) && cp $< $@.new && mv $@.new $@
 
 # Assembled GDS: the top's signed-off GDS, with the partition merged as a cell
-$(HANDOFF_GDS): $(HANDOFF_TOP_DIR)/6_final.gds scripts/handoff_gds.py
+$(HANDOFF_GDS): $(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE).gds scripts/handoff_gds.py
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	klayout -zz -r scripts/handoff_gds.py -rd in_gds=$< -rd design=vcor_top -rd block=vcor_part -rd out_gds=$@ \
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(HANDOFF_WORK)/gds.log 2>&1 \
@@ -89,7 +92,7 @@ $(HANDOFF_DIR)/constraints/%.sdc: $(HANDOFF_CONSTRAINTS)/%.sdc
 	$(handoff_copy)
 
 HANDOFF_CHECK := python3 scripts/check_handoff.py --handoff $(HANDOFF_DIR) --part-dir $(HANDOFF_PART_DIR) \
-  --top-dir $(HANDOFF_TOP_DIR) --part-signoff $(HANDOFF_PART_SIGNOFF) --jobs $(HANDOFF_JOBS)
+  --top-dir $(HANDOFF_TOP_DIR) --top-stage $(HANDOFF_TOP_STAGE) --part-signoff $(HANDOFF_PART_SIGNOFF) --jobs $(HANDOFF_JOBS)
 
 check-handoff:
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/check

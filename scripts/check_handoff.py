@@ -169,7 +169,7 @@ def check_gds(args):
     for name in ("vcor_top", "vcor_part"):
         if name not in masters or masters[name]["empty"]:
             problems.append(f"no layout for {name}")
-    expected = {"vcor_top": def_masters(Path(args.top_dir) / "6_final.def"),
+    expected = {"vcor_top": def_masters(Path(args.top_dir) / f"{args.top_stage}.def"),
                 "vcor_part": def_masters(Path(args.part_dir) / "6_final.def")}
     for level, counts in expected.items():
         placed = census["children"].get(level, {})
@@ -280,7 +280,7 @@ def flat_session(args, corner, with_parasitics):
 
 def check_netlist(args, sessions):
     expected_part = sum(netlist_instances(Path(args.part_dir) / "6_final.v").values())
-    top_cells = netlist_instances(Path(args.top_dir) / "6_final.v")
+    top_cells = netlist_instances(Path(args.top_dir) / f"{args.top_stage}.v")
     copies = top_cells.pop("vcor_part", 0)
     expected_top = sum(top_cells.values())
     problems = []
@@ -295,9 +295,10 @@ def check_netlist(args, sessions):
             problems.append(f"{corner}: {words[0]} did not link to the vcor_part module")
         counts = {words[0]: int(words[1]) for words in tagged(text, "COUNT")}
         if counts.get("top") != expected_top:
-            problems.append(f"{corner}: {counts.get('top')} leaf instances at the top, 6_final.v has {expected_top}")
+            problems.append(f"{corner}: {counts.get('top')} leaf instances at the top, {args.top_stage}.v has "
+                            f"{expected_top}")
         if counts.get("copies") != copies:
-            problems.append(f"{corner}: {counts.get('copies')} partition copies, 6_final.v places {copies}")
+            problems.append(f"{corner}: {counts.get('copies')} partition copies, {args.top_stage}.v places {copies}")
         for copy in INSTANCES:
             if counts.get(copy) != expected_part:
                 problems.append(f"{corner}: {counts.get(copy)} leaf instances in {copy}, 6_final.v has "
@@ -306,7 +307,8 @@ def check_netlist(args, sessions):
     if problems:
         raise Miss("; ".join(problems))
     return (f"vcor_top.v linked at {', '.join(sessions)}: {figures['top']} leaf instances at the top and "
-            f"{expected_part} in each of {len(INSTANCES)} copies, as in both 6_final.v")
+            f"{expected_part} in each of {len(INSTANCES)} copies, as in 6_final.v of the partition and "
+            f"{args.top_stage}.v of the top")
 
 
 def check_parasitics(args, sessions):
@@ -560,6 +562,8 @@ def main():
     parser.add_argument("--handoff")
     parser.add_argument("--part-dir")
     parser.add_argument("--top-dir")
+    parser.add_argument("--top-stage", default="6_final",
+                        help="the top's final stage in --top-dir (7_eco: the pin-budget ECO of release 1.1)")
     parser.add_argument("--part-signoff")
     parser.add_argument("--work")
     parser.add_argument("--only", nargs="+", choices=VIEWS, default=VIEWS)
