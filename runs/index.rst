@@ -298,3 +298,23 @@ are placement estimates. Area is the standard-cell area without taps. A record o
      - --
      - --
      - --
+   * - `m3 <m3_unit_benches.rst>`_
+     - c391fc7
+     - units
+     - unit benches of the marker and scale units on the RTL; mutants 6 and 16 fail them as patches; faults check 2 of 2
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - `e1 <e1_pin_budget_eco.rst>`_
+     - f13846f
+     - both
+     - pin-budget ECO trials: choose step on the placed top, apply step on the routed partition (0 markers, frozen PASS)
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --

@@ -10,7 +10,8 @@ power counters, the normalization pipeline with its tables, the configuration li
 the three stations of a 256-bit snapshot bus. Release 1.0 (below) is routed to GDS at both levels and signed off under signoff's release
 bars: `vcor_part` and `vcor_top` each have SIGNOFF PASS (run v1), and setup and hold close flat across both levels
 with at least 8.8 ps of hold. One own check stays open: the partition pin budgets, where `scan_in` and one
-`scan_out` pin do not keep the planned 30 ps on each side in place (see below).
+`scan_out` pin do not keep the planned 30 ps on each side in place (see below). Release 1.1 (in progress, below) works on them by a timing ECO on
+the routed top of release 1.0.
 
 The RTL is frozen at commit ab21fce (see below).
 
@@ -65,7 +66,8 @@ Open, with what limits each:
 - Port-register skew at the top is 48.7 ps at SS against signoff's 50 ps; the tree report reads a register skew of
   135 ps, with one register (`u_readout.u_norm.valid[4]`) well ahead of the rest in r4, which was not looked into.
 - Mutant survivors of m1 remain at the top (6, 10, 16, 23, 95, 97, 103): runs/m2_mutants.rst gives why no
-  port-level test reaches each.
+  port-level test reaches each. Unit benches now kill 6 and 16 outside the mutant check, which cannot run them
+  (runs/m3_unit_benches.rst); the mutant figures are unchanged.
 
 The layout picture above is the top of v1; the partition of v1 is in `runs/layout_part.png`.
 
@@ -100,6 +102,32 @@ hand-off views built by `make handoff` from those databases. The partition pin b
 above), and the databases were built from an empty folder at 3de7e31 and then by an incremental make at 44b1717
 rather than by one make from empty. Later commits change records, documents and the project's own checks only.
 
+## Release 1.1 (in progress)
+
+Release 1.1 keeps release 1.0 as it is built (RTL, partition, views and flow unchanged, so that `make` still
+rebuilds it) and adds a timing ECO on the routed top for the partition pin budgets (`runs/e1_pin_budget_eco.rst`):
+
+- `make eco1` (`flow/vcor_top/eco_budgets.tcl`, `mk/eco1.mk`) reads the top's `6_final.odb`, sign-off's SS and FF
+  parasitics of it and the flat pin margins of release 1.0, and works on each pin that keeps less than its bound
+  plus a guard: buffers on the pin's private chain are resized, taken out (where the net was already buffered) or
+  added next to an input pin, each change judged at SS and FF together. It legalizes only new and resized cells,
+  routes only their nets and writes `7_eco.odb`, `.def`, `.v`, `.spef` and `.gds`.
+- `signoff/vcor_top_eco1.toml` signs the ECO off with the same locked limits (shared settings in
+  `signoff/vcor_top_base.toml`) and a `[frozen]` table on the 1.0 database (ports, pins, pin order, outline, clock
+  tree, logic). `make signoff` builds release 1.0, signs off both levels, applies the ECO, signs it off and runs the
+  own checks on it, with flat hold held to +5 ps. `make handoff` takes the top's views from the ECO.
+- Trials so far: the choose step on the placed top (35 changes for 24 pins in 60 s, on trial margins) and the apply
+  step on the routed partition with a plan written by hand (routed to 0 markers; signoff's frozen check passed with
+  one cell added, removed, resized and moved each, 8 nets rerouted). The ECO has not yet been run on the top's
+  routed database of release 1.0, and no figure of release 1.1 exists yet.
+- A fresh clone of 87ff15c is being built by `make signoff SIGNOFF_ARGS="-j 8 --release"` from an empty `build/`
+  (run v2). Its partition came out identical to v1 (setup +36.7 ps, hold +8.8 ps, 33,795 cells, SLVT 9.68%), and its
+  top matched v1 at the first detailed-route pass (14,818 violations); the top's flow and both sign-offs had not
+  finished when this was written.
+- Unit benches of the marker unit and the scale unit's multiplier (`tb/units`, `make units`, `make units-fail`, in
+  CI) kill mutants 6 and 16 of the top's draw, each seen failing on its hand-written patch and registered as a
+  `[[fault]]` (faults check: 2 of 2 passed); mutants 10, 23 and 95 keep their reasons (`runs/m3_unit_benches.rst`).
+
 ## Tools
 
 The project needs, on `PATH`: `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
@@ -116,9 +144,9 @@ runs the reference model's tests, the proof of the spacing counter's saturation 
 `signoff run --only lock,design,bench,coverage,mutants` at both levels (coverage at 90% of lines and branches
 among them), the four-state simulation, the partition's flow through global placement with the floorplan checks
 (chain members, port pairs and chain ends among them, and a chain file with one flop left out, which must fail),
-and `signoff run --early` on both levels. `.ci/run` calls it; it passed (9 of 9) in about 14 minutes on 15 cores
-from a clean clone with an empty `HOME` at commit 7924c03 and again at 46e62ec (the later commits change records
-and documents only).
+and `signoff run --early` on both levels, the unit benches and their mutant patches (`make units`, `make
+units-fail`), and `signoff validate` on the three sign-off configurations. `.ci/run` calls it; it passed (12 of 12)
+in about 10 minutes on 15 cores from a clean clone with an empty `HOME` at commit 957be80.
 The project's own layout checks (`make check-own`: flat timing,
 partition pin budgets on both sides, scan shift through all 20 chains, outline and utilization targets, four-state)
 and each one's bad-input run (`make check-own-fail`) need the routed databases and run from `make signoff`, as do
@@ -132,7 +160,10 @@ bad input.
 | `make part`, `make top` | both levels through detailed placement |
 | `make gds LEVEL=vcor_part`, `make views LEVEL=vcor_part`, `make gds LEVEL=vcor_top` | a level to GDS; the partition's views for the top (about 35 minutes for the partition on 4 threads and about 4 hours for the top on 8) |
 | `make signoff` | every level from a clean checkout to GDS, the pictures, signoff of both levels and the project's own checks (run v1: about 35 minutes for the partition, 4 hours for the top, 35 minutes of sign-off and 20 of own checks on 15 cores); `SIGNOFF_ARGS="-j 8 --release"` applies the release bars, and `--record` must be given in a run of its own |
-| `make handoff`, `make check-handoff` | the hand-off views in `build/handoff/` from the signed-off databases (assembled GDS, flat netlist, partition abstract with pin order, budgets and Liberty, SPEF, SDC), and a check that opens each |
+| `make eco1` | the pin-budget ECO of release 1.1 on the routed top of release 1.0 (`build/vcor_top/7_eco.*`); it needs sign-off's run of the top (`build/signoff/vcor_top`) |
+| `make report-port-skew` | the clock arrivals of the top's port registers on sign-off's slow parasitics, with the clock paths of the extremes |
+| `make units`, `make units-fail` | the unit benches of `tb/units` on the RTL, and on copies with each mutant patch, where each must fail |
+| `make handoff`, `make check-handoff` | the hand-off views in `build/handoff/` from the signed-off databases (assembled GDS, flat netlist, partition abstract with pin order, budgets and Liberty, SPEF, SDC; the top's from the ECO, `HANDOFF_TOP_STAGE=6_final` for release 1.0's), and a check that opens each |
 | `make picture` | the layout pictures of both levels in `build/LEVEL/layout.png` (`runs/layout.png`, `runs/layout_part.png`) |
 | `python3 model/tables.py --out tests/cases` | the Van Vleck grid and inverse-error-function table |
 
