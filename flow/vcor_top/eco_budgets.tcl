@@ -687,12 +687,31 @@ proc search_pin {key} {
                 set trial_chain [linsert $chain 0 $new]
                 set trial [pin_score [pin_state $key $pin_name $direction $trial_chain $base] $direction \
                     $start_end_hold]
-                trial_detach
-                estimate_nets [list [$iterm getNet]]
                 if {$trial < $best_score - 0.5} {
                     set best [list insert $pin_name $master]
                     set best_score $trial
                 }
+                # With a buffer of the chain resized too: a delay at the pin
+                # that the slow corner can only afford once the chain is
+                # faster there
+                if {[dict exists $state hold]} {
+                    foreach name $chain {
+                        set original [[[find_inst $name] getMaster] getName]
+                        foreach other $buffer_masters {
+                            if {$other eq $original} continue
+                            do_resize $name $other
+                            set trial [pin_score [pin_state $key $pin_name $direction $trial_chain $base] \
+                                $direction $start_end_hold]
+                            if {$trial < $best_score - 0.5} {
+                                set best [list insert_resize $pin_name $master $name $other]
+                                set best_score $trial
+                            }
+                        }
+                        do_resize $name $original
+                    }
+                }
+                trial_detach
+                estimate_nets [list [$iterm getNet]]
             }
         }
         if {![llength $best]} break
@@ -723,6 +742,15 @@ proc search_pin {key} {
                 set new [do_insert $load $master $px $py $name]
                 set chain [linsert $chain 0 $new]
                 lappend pin_plan [list insert $load $master $name]
+            }
+            insert_resize {
+                lassign $best - load master other_name other_master
+                lassign [insert_location $load] px py
+                set name eco_budget_buf_[incr inserted]
+                set new [do_insert $load $master $px $py $name]
+                set chain [linsert $chain 0 $new]
+                do_resize $other_name $other_master
+                lappend pin_plan [list insert $load $master $name] [list resize $other_name $other_master]
             }
         }
         set state [pin_state $key $pin_name $direction $chain $base]
