@@ -21,7 +21,8 @@ after the copy's mean clock at FF (the guards cover the estimate on the changed 
 buffers between the pin and the top's port or register, each driving only the next. The changes tried, one at a
 time, are: any buffer of the chain resized to any drive and threshold flavour that the flow may use; a buffer that
 is no port's buffer taken out, alone or with the buffer that then drives the joined net resized; and, ahead of an
-input pin, one more buffer. Each is judged at SS and FF together by the larger of the two shortfalls, on the chain's
+input pin, one more buffer, alone or (for a pin with a hold budget) with a buffer of the chain resized, since the
+slow corner affords a delay at the pin only once the chain is faster there. Each is judged at SS and FF together by the larger of the two shortfalls, on the chain's
 nets estimated from placement before and after the change (the margin after a change is the flat margin plus that
 difference). The best change is kept until both targets are met, nothing helps, or four changes are made.
 
@@ -36,9 +37,12 @@ Trials before the run
 ---------------------
 
 - The choose step on the top's placed database (placement estimates in place of sign-off's parasitics, margins of
-  the placed flat timing, guards raised to 25 and 70 ps so that 24 pins are worked on) took 60 s and chose 35
-  changes. On u_part2's ``scan_in`` nets, one of the two repeaters out, with the wire buffer resized, gave 16 ps at
-  SS and 3 ps at FF.
+  the placed flat timing, guards raised to 25 and 70 ps so that 24 pins are worked on) took 60 s with single
+  changes and removals with a resize. On u_part2's ``scan_in`` nets, one of the two repeaters out, with the wire
+  buffer resized, gave 16 ps at SS and 3 ps at FF. Single changes could not lift u_part0's and u_part1's
+  ``scan_in`` (one repeater each) to both targets; with a buffer added at the pin and a chain buffer resized in
+  one step, each reached both in two steps (for example u_part0 ``scan_in[0]``: top side 48.7 to 58.2 ps, hold
+  58.5 to 72.7 ps), and the step took 3 minutes.
 - The apply step on the routed partition, with a plan written by hand (one resize, one removal, one insertion):
   the first router call stopped on a pin without an access point (DRT-1231) with the fill in place and spent every
   iteration on 15 double-spacing markers of the untouched clock root against the rails. With the fill taken out
