@@ -121,9 +121,9 @@ rebuilds it) and adds a timing ECO on the routed top for the partition pin budge
   one cell added, removed, resized and moved each, 8 nets rerouted). The ECO has not yet been run on the top's
   routed database of release 1.0, and no figure of release 1.1 exists yet.
 - A fresh clone of 87ff15c is being built by `make signoff SIGNOFF_ARGS="-j 8 --release"` from an empty `build/`
-  (run v2). Its partition came out identical to v1 (setup +36.7 ps, hold +8.8 ps, 33,795 cells, SLVT 9.68%), and its
-  top matched v1 at the first detailed-route pass (14,818 violations); the top's flow and both sign-offs had not
-  finished when this was written.
+  (run v2). Its partition came out identical to v1 (setup +36.7 ps, hold +8.8 ps, 33,795 cells, SLVT 9.68%), and so
+  did its top's final report (setup +14.9 ps at SS, hold +12.7 ps at FF, 49,554 cells, port-register offset 48.7 ps
+  at `data_s1[48]`) after 5 h 45 min from the empty folder; the sign-offs had not finished when this was written.
 - Unit benches of the marker unit and the scale unit's multiplier (`tb/units`, `make units`, `make units-fail`, in
   CI) kill mutants 6 and 16 of the top's draw, each seen failing on its hand-written patch and registered as a
   `[[fault]]` (faults check: 2 of 2 passed); mutants 10, 23 and 95 keep their reasons (`runs/m3_unit_benches.rst`).
@@ -146,7 +146,7 @@ among them), the four-state simulation, the partition's flow through global plac
 (chain members, port pairs and chain ends among them, and a chain file with one flop left out, which must fail),
 and `signoff run --early` on both levels, the unit benches and their mutant patches (`make units`, `make
 units-fail`), and `signoff validate` on the three sign-off configurations. `.ci/run` calls it; it passed (12 of 12)
-in about 10 minutes on 15 cores from a clean clone with an empty `HOME` at commit 957be80.
+in about 10 minutes on 15 cores from a clean clone with an empty `HOME` at commits 957be80 and c271e13.
 The project's own layout checks (`make check-own`: flat timing,
 partition pin budgets on both sides, scan shift through all 20 chains, outline and utilization targets, four-state)
 and each one's bad-input run (`make check-own-fail`) need the routed databases and run from `make signoff`, as do
