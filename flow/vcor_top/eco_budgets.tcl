@@ -806,16 +806,6 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Each target's measures before the changes, on its chain's estimated nets
-set bases {}
-foreach key $targets {
-    set iterm [$block findITerm $key]
-    set direction [dict get $margins $key direction]
-    set chain [expr {$direction eq "input" ? [input_chain $iterm] : [output_chain $iterm]}]
-    estimate_nets [chain_nets $iterm $chain $direction]
-    dict set bases $key [pin_measures $key]
-}
-
 set handle [open $::env(ECO_PLAN)]
 set plan_lines [split [read $handle] "\n"]
 close $handle
@@ -855,18 +845,11 @@ foreach line $plan_lines {
 }
 puts "ECO applied: [dict get $counts resize] resized, [dict get $counts remove] removed, [dict get $counts insert] inserted"
 
-# Margins as planned, measured again on the applied changes
-set handle [open $report_dir/7_eco_apply.txt w]
-foreach key $targets {
-    set iterm [$block findITerm $key]
-    set direction [dict get $margins $key direction]
-    set chain [expr {$direction eq "input" ? [input_chain $iterm] : [output_chain $iterm]}]
-    set state [pin_state $key $key $direction $chain [dict get $bases $key]]
-    puts "ECO pin $key after the changes (estimate): [state_text $state]; chain [join $chain { }]"
-    puts $handle "$key\t[state_text $state]\tchain [join $chain { }]"
-}
-close $handle
-report_corner_slacks $report_dir/7_eco_slack_estimate.txt
+# No timing is read here. Read with the incremental global router started,
+# this step's estimate of the same changes differed from the choose step's by
+# up to 165 ps on run v2 (the cause was not found), so the choose step's report
+# (7_eco_choose.txt) gives the planned margins, and the flat timing of the
+# routed result the measured ones.
 puts "ECO removed buffers destroyed: [destroy_bypassed]"
 
 # Legalize the new and resized cells alone, with every other cell locked.
