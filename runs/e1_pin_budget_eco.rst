@@ -51,3 +51,131 @@ Trials before the run
   20 minutes on 4 threads. signoff's frozen check on that trial (start: the partition's ``6_final.odb``) passed
   ports, pins, pin order, outline, clock tree and logic, with ``cells_added=1 cells_removed=1 cells_resized=1
   cells_moved=1 nets_rerouted=8``.
+
+Run v2: release 1.0 again from an empty folder
+----------------------------------------------
+
+A fresh clone of 87ff15c (whose flow equals 44b1717's) with ``build/`` a link to an empty folder under /var/cache,
+``make signoff SIGNOFF_ARGS="-j 8 --release"``, 15 cores, started at 18:16. The partition's stages took 35 minutes,
+the top's 5 h 45 min from the empty folder to the final report (synthesis to 6_final at 00:00, the flow's post-route
+ECO second route about 1 h 10 min of it). Every figure read equals v1's:
+
+.. code-block:: text
+
+   vcor_part 6_final: standard_cells 33795, slvt_pct 9.68, setup_ps 36.7 (slow), hold_ps 8.8 (fast)
+   vcor_top  6_final: standard_cells 49554, setup_ps 14.9 (slow), hold_ps 12.7 (fast),
+                      port_registers 802 port_offset_ps 48.7 (data_s1[48]$_DFF_P_/CLK)
+   SIGNOFF PASS vcor_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vcor_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+So release 1.0 has now been built and signed off under the release bars by one ``make signoff`` from an empty
+``build/``, at 87ff15c, whose flow, constraints and sign-off configurations equal 44b1717's (the commits between
+change records and documents only). The flow's own 6_final files give the same 17 pin-budget failures, to the
+0.1 ps, as v1's sign-off files did.
+
+Round 1 on run v2's top
+-----------------------
+
+Inputs for this development run: run v2's ``6_final.odb`` and the flow's own extraction (``6_final.spef``, for both
+corners: the kit has one set of extraction rules) with the flat margins from the flow's files; ``make eco1`` takes
+sign-off's files instead. The choose step (2 min 20 s) worked on 15 pins and planned 34 changes: 6 buffers added,
+11 removed and 17 resized (``7_eco_plan.txt``), the planned margins all at or above the guards. The apply step
+legalized the 23 new and resized cells (the other 49,526 locked), routed 42 nets again in one router call (526
+markers after the first pass, 0 after the fourth iteration) and wrote the database in 20 minutes.
+
+Flat timing on the result (``make check-flat check-budgets CHECK_SOURCE=flow TOP_FLOW_FINAL=...``, the ECO's
+extraction with the partition's):
+
+.. code-block:: text
+
+   PASS flat timing: no negative setup or hold slack, hold at least 0.0050 ns in func, shift at slow, fast
+   FAIL pin budget func fast u_part3 scan_in hold: input scan_in[0] arrives 33.2 ps after the copy's mean clock,
+        earlier than its 40 ps hold budget
+   FAIL pin budget shift fast u_part3 scan_in hold: (the same pin)
+   FAIL pin budgets: 2 failures
+
+From 17 failures to 2, on one pin. Per pin, ps left on the top's side at SS in ``func`` (bound 30) and the earliest
+arrival after the copy's mean clock at FF, the worse of the two modes (bound 40), before (v2's 6_final) and after:
+
+.. code-block:: text
+
+   pin                    top SS before   after hold FF before   after
+   u_part1/scan_in[0]              43.4    39.5           40.8    54.7
+   u_part1/scan_in[1]              67.1    54.5           27.4    43.4
+   u_part1/scan_in[2]              34.1    34.4           44.6    58.1
+   u_part1/scan_in[3]              80.0    58.7           33.5    42.9
+   u_part2/scan_in[0]              27.0    48.8           74.5    78.9
+   u_part2/scan_in[1]             -10.2    53.9           94.7    72.3
+   u_part2/scan_in[2]               6.9    52.7           89.5    72.7
+   u_part2/scan_in[3]              18.6    45.2           76.5    81.6
+   u_part3/scan_in[0]              69.7    80.5           28.2    33.2
+   u_part3/scan_in[1]              59.0    94.1           33.9    41.5
+   u_part3/scan_in[2]              66.0    53.4           32.6    41.8
+   u_part3/scan_in[3]              47.8    30.0           39.8    59.1
+   u_part3/scan_out[0]             30.9    64.6
+   u_part3/scan_out[1]             39.5    69.7
+   u_part3/scan_out[2]             24.5   159.2
+
+The estimate of the changed nets missed by up to 21 ps: u_part3 ``scan_in[0]`` was planned at 54.6 ps at FF and
+measured 33.2; u_part3 ``scan_in[3]``'s top side was planned at 42.1 ps and measured 30.0; u_part1 ``scan_in[0]``'s
+at 41.5 and measured 39.5. Pins that the ECO did not touch moved by up to 6 ps (u_part0 ``scan_in[0]``: hold 57.1
+to 51.3 ps), where the router moved neighbouring wires.
+
+Round 2 on round 1's result (development run)
+---------------------------------------------
+
+A second round was tried on round 1's routed result, with its own extraction and its measured margins (same
+guards; added buffers named ``eco2_budget_buf_*``). The choose step worked on the 8 pins of u_part1 and u_part3 that
+were below their guards and planned 16 changes (5 buffers added, 3 removed, 8 resized); the apply step routed 25
+nets to 0 markers. Flat timing passes again (hold at least +8.8 ps), and the pin budgets again fail on one pin:
+
+.. code-block:: text
+
+   pin                    top SS before   after hold FF before   after
+   u_part1/scan_in[0]              39.5    44.7           54.7    58.8
+   u_part1/scan_in[1]              54.5    37.7           43.4    61.2
+   u_part1/scan_in[2]              34.4    30.7           58.1    66.7
+   u_part1/scan_in[3]              58.7    58.0           42.9    46.0
+   u_part3/scan_in[0]              80.5    44.2           33.2    68.3
+   u_part3/scan_in[1]              94.1    59.8           41.5    57.7
+   u_part3/scan_in[2]              53.4    36.7           41.8    59.3
+   u_part3/scan_in[3]              30.0    97.2           59.1    31.4
+
+   FAIL pin budget func fast u_part3 scan_in hold: input scan_in[3] arrives 31.4 ps after the copy's mean clock
+   FAIL pin budgets: 2 failures (the same pin in func and shift)
+
+Diagnosis. u_part3 ``scan_in[3]``'s change was the removal of its first repeater with the wire buffer resized
+(BUFx4_ASAP7_75t_L), planned at 56.0 ps on the top's side and 62.8 ps at FF; routed, it keeps 97.2 and 31.4. The
+joined 200 um net is much faster routed than its placement estimate, so the removal gave 67 ps at SS where 26 were
+planned and took 28 ps at FF where 4 were planned. Round 1's worst miss (u_part3 ``scan_in[0]``, 21 ps at FF) was of
+the same kind. The choose step judges every change on nets estimated from placement with the platform's layer
+values; a change that joins two wire segments is where that estimate is furthest from the router's result. Round 2
+is therefore not kept in ``make eco1``: it moved the miss to another pin without closing the budgets, and it adds
+16 changes.
+
+What would close it, not yet run: judge a removal on the joined net's own extracted parasitics scaled from its two
+segments (or on a global route of the joined net, ``estimate_parasitics -global_routing`` after an incremental
+global route), and keep the guard at FF larger than the estimate's miss on such nets.
+
+Port-register skew at the top
+-----------------------------
+
+``scripts/port_skew.tcl`` on run v2's 6_final (the flow's SS extraction, which gives the same figures as sign-off's;
+signoff's clocks check reads 48.7 ps on the same register):
+
+.. code-block:: text
+
+   SKEW corner slow: 8459 registers, mean 439.9 ps; 802 port registers, mean 435.8 ps, from 391.2 to 468.9 ps
+     data_s1[48]$_DFF_P_/CLK        391.2   -48.7 from the mean of all registers
+     part_data[151]$_DFF_P_/CLK     468.9   +29.0
+
+The earliest port registers are the sample ingress's first stage (``data_s1[*]``, -48.7 to -47.8 ps), all on the
+west region's branch: from the root's leaf buffer ``clkbuf_leaf_0_clk`` the tree goes straight to ``clkbuf_west``
+and three levels below it, with no delay buffer. The north branch (``part_data[*]``, the latest port registers,
++29 ps) passes four delay buffers (``delaybuf_2`` to ``delaybuf_5``, 111 ps at SS from the leaf buffer's output) that the tree builder added to
+balance it against the partitions' clock pins before ``clkbuf_north``. The west branch got none, so its registers
+sit 45 ps ahead of the port registers' mean. ``u_readout.u_norm.valid[4]`` is not among the extremes in v2: behind
+the normalization pipeline's clock gate and three levels under it, it arrives at 473.8 ps (latest edge), inside the
+spread. Closing the skew needs a tree change, which this ECO does not make: one BUFx16f delay stage (about 20 ps at
+SS) ahead of ``clkbuf_west`` would bring the west ingress to about -28 ps and leave the north branch's +29 ps as the
+widest.

@@ -49,6 +49,9 @@ foreach name {ECO_STEP ECO_START ECO_SPEF_SLOW ECO_SPEF_FAST ECO_MARGINS ECO_PLA
     }
 }
 set step $::env(ECO_STEP)
+# Names of added buffers; a later round on this stage's own result takes
+# another prefix
+set insert_prefix [expr {[info exists ::env(ECO_INSERT_PREFIX)] ? $::env(ECO_INSERT_PREFIX) : "eco_budget_buf"}]
 if {$step ni {choose apply}} {
     error "ECO_STEP is choose or apply, not $step"
 }
@@ -738,7 +741,7 @@ proc search_pin {key} {
             insert {
                 lassign $best - load master
                 lassign [insert_location $load] px py
-                set name eco_budget_buf_[incr inserted]
+                set name ${::insert_prefix}_[incr inserted]
                 set new [do_insert $load $master $px $py $name]
                 set chain [linsert $chain 0 $new]
                 lappend pin_plan [list insert $load $master $name]
@@ -746,7 +749,7 @@ proc search_pin {key} {
             insert_resize {
                 lassign $best - load master other_name other_master
                 lassign [insert_location $load] px py
-                set name eco_budget_buf_[incr inserted]
+                set name ${::insert_prefix}_[incr inserted]
                 set new [do_insert $load $master $px $py $name]
                 set chain [linsert $chain 0 $new]
                 do_resize $other_name $other_master
