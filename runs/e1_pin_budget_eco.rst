@@ -76,6 +76,7 @@ change records and documents only). The flow's own 6_final files give the same 1
 Round 1 on run v2's top
 -----------------------
 
+Script of 8549217 (later commits only stopped the apply step's own timing report and named round 2's buffers).
 Inputs for this development run: run v2's ``6_final.odb`` and the flow's own extraction (``6_final.spef``, for both
 corners: the kit has one set of extraction rules) with the flat margins from the flow's files; ``make eco1`` takes
 sign-off's files instead. The choose step (2 min 20 s) worked on 15 pins and planned 34 changes: 6 buffers added,

@@ -318,3 +318,43 @@ are placement estimates. Area is the standard-cell area without taps. A record o
      - --
      - 0
      - --
+   * - `v2 <e1_pin_budget_eco.rst>`_
+     - 87ff15c
+     - vcor_part
+     - release 1.0's flow from an empty build by one make signoff; signoff PASS under the release bars (29 checks)
+     - +36.7
+     - 0
+     - +8.8 (fast)
+     - 0
+     - 0
+     - 4,480
+   * - `v2 <e1_pin_budget_eco.rst>`_
+     - 87ff15c
+     - vcor_top
+     - the same make; signoff PASS under the release bars (30 checks); own checks as in v1 (pin budgets 17 failures)
+     - +14.9
+     - 0
+     - +12.7 (fast)
+     - 0
+     - 0
+     - 6,987
+   * - `e1 <e1_pin_budget_eco.rst>`_
+     - 8549217
+     - vcor_top
+     - pin-budget ECO round 1 on v2's top (flow files, development run): 34 changes, 0 markers; pin budgets 2 failures on one pin; flat PASS
+     - +14.9 (flat)
+     - 0
+     - +8.8 (fast, flat)
+     - 0
+     - 0
+     - --
+   * - `e1 <e1_pin_budget_eco.rst>`_
+     - b11bcec
+     - vcor_top
+     - round 2 on round 1's result (not kept): 16 changes, 0 markers; pin budgets 2 failures on another pin; flat PASS
+     - --
+     - 0
+     - +8.8 (fast, flat)
+     - 0
+     - 0
+     - --

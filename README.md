@@ -30,7 +30,7 @@ SRAM powers as specified (power, IR drop, paths through the SRAMs) are estimates
 | Setup and hold at 1.0 GHz, top | closed at SS and FF, extracted | setup +14.9 ps, hold +12.7 ps (FF), every mode and corner | 44b1717, v1 | met (paths through the SRAMs are estimates) |
 | Setup and hold, flat across both levels | closed, hold at least +5 ps | setup +14.9 ps, hold +8.8 ps (FF) and +32.8 ps (SS), both modes | 44b1717, v1 | met |
 | Slew at the top | at most 0.32 ns | no pin over at any corner (worst 0.3176 ns at SS) | 44b1717, v1 | met |
-| Partition pin budgets in all four contexts | each side keeps 30 ps in every context, corner and mode | every pin of every copy but: u_part2's `scan_in` on the top's side (-10.2 to 27.0 ps), u_part3's `scan_out[2]` on the top's side (24.5 ps), and u_part1's and u_part3's `scan_in` earliest arrivals at FF (27.4 to 39.8 ps against the 40 ps hold budget); the partition's side of `scan_in` now keeps 109.5 ps or more (was -4.7) | 44b1717, v1 | open (three attempts) |
+| Partition pin budgets in all four contexts | each side keeps 30 ps in every context, corner and mode | every pin of every copy but: u_part2's `scan_in` on the top's side (-10.2 to 27.0 ps), u_part3's `scan_out[2]` on the top's side (24.5 ps), and u_part1's and u_part3's `scan_in` earliest arrivals at FF (27.4 to 39.8 ps against the 40 ps hold budget); the partition's side of `scan_in` now keeps 109.5 ps or more (was -4.7) | 44b1717, v1; ECO development run on v2's top: every pin but u_part3 `scan_in[0]` at FF (33.2 ps against 40), flow files, not signed off | 8549217, e1 | open (fourth attempt in progress) |
 | Copies' clock balance | within 15 ps of the top's port registers | -6.7 to +5.7 ps at SS (placement estimates, after the tree) | 44b1717, v1 | met |
 | Port-register skew, top | within 50 ps of the mean (signoff's clocks check) | 48.7 ps at SS, 35.0 at TT, 37.8 at FF | 44b1717, v1 | met |
 | Static IR drop | at most 3% (1.0% partition, 2.0% top) | partition 0.20%; top 1.22% (VDD) and 1.41% (VSS), each partition at its own run's 23.65 mW | 44b1717, v1 | met (estimate) |
@@ -57,14 +57,16 @@ Open, with what limits each:
   gained (-10.2 to 27.0 ps left; the placement estimate had shown that loss), u_part3's `scan_out[2]` keeps 24.5 ps
   on the top's side, and at FF the top brings u_part1's and u_part3's `scan_in` pins 27.4 to 39.8 ps after the
   copy's mean clock, inside the new 40 ps hold budget. Flat timing passes on every one of these paths (flat hold
-  +8.8 ps). What would close it: repeaters only on nets driven by the port buffer alone, a stronger port buffer, and
-  hold repair at the top aimed at the hold budget.
-- One `make signoff` from an empty `build/` at the released commit has not been run. The released databases come
-  from a fresh clone at 3de7e31 built by `make signoff` from an empty `build/`, and from `make signoff` at 44b1717
-  on that build, which reran only the top's swap stage onwards (the swap stage's new setup step took the top from
-  -12.5 ps to +14.9 ps); see `runs/v1_release.rst`.
-- Port-register skew at the top is 48.7 ps at SS against signoff's 50 ps; the tree report reads a register skew of
-  135 ps, with one register (`u_readout.u_norm.valid[4]`) well ahead of the rest in r4, which was not looked into.
+  +8.8 ps). The fourth attempt, the timing ECO of release 1.1, takes that to one pin in a development run (above);
+  what it still needs is an estimate of joined nets closer to the router's, and its run from sign-off's files.
+- Release 1.0's databases of v1 came from a clean build at 3de7e31 and an incremental make at 44b1717; run v2 has
+  since built release 1.0's flow (87ff15c) with one `make signoff` from an empty `build/`, with both sign-offs
+  passing and the same figures (`runs/e1_pin_budget_eco.rst`).
+- Port-register skew at the top is 48.7 ps at SS against signoff's 50 ps. Its cause (run v2): the sample ingress's
+  first-stage registers hang on the west region's branch, which has no delay stage, while the north branch passes
+  four delay buffers placed to balance it against the partitions; the ingress registers sit 45 ps ahead of the port
+  registers' mean. One delay stage ahead of `clkbuf_west` would take it to about 29 ps; the frozen tree of release
+  1.0 and the ECO leave it as it is. `u_readout.u_norm.valid[4]` is inside the spread in v2.
 - Mutant survivors of m1 remain at the top (6, 10, 16, 23, 95, 97, 103): runs/m2_mutants.rst gives why no
   port-level test reaches each. Unit benches now kill 6 and 16 outside the mutant check, which cannot run them
   (runs/m3_unit_benches.rst); the mutant figures are unchanged.
@@ -116,14 +118,17 @@ rebuilds it) and adds a timing ECO on the routed top for the partition pin budge
   `signoff/vcor_top_base.toml`) and a `[frozen]` table on the 1.0 database (ports, pins, pin order, outline, clock
   tree, logic). `make signoff` builds release 1.0, signs off both levels, applies the ECO, signs it off and runs the
   own checks on it, with flat hold held to +5 ps. `make handoff` takes the top's views from the ECO.
-- Trials so far: the choose step on the placed top (35 changes for 24 pins in 60 s, on trial margins) and the apply
-  step on the routed partition with a plan written by hand (routed to 0 markers; signoff's frozen check passed with
-  one cell added, removed, resized and moved each, 8 nets rerouted). The ECO has not yet been run on the top's
-  routed database of release 1.0, and no figure of release 1.1 exists yet.
-- A fresh clone of 87ff15c is being built by `make signoff SIGNOFF_ARGS="-j 8 --release"` from an empty `build/`
-  (run v2). Its partition came out identical to v1 (setup +36.7 ps, hold +8.8 ps, 33,795 cells, SLVT 9.68%), and so
-  did its top's final report (setup +14.9 ps at SS, hold +12.7 ps at FF, 49,554 cells, port-register offset 48.7 ps
-  at `data_s1[48]`) after 5 h 45 min from the empty folder; the sign-offs had not finished when this was written.
+- Run v2: a fresh clone of 87ff15c (whose flow equals release 1.0's) built by `make signoff SIGNOFF_ARGS="-j 8
+  --release"` from an empty `build/` in 7 h on 15 cores: SIGNOFF PASS for `vcor_part` (29 checks) and `vcor_top`
+  (30 checks), every own check as in v1 (pin budgets 17 failures, the rest PASS, all 8 bad inputs fail), and every
+  figure read equal to v1's. Release 1.0 has so been built and signed off by one make from an empty folder.
+- The ECO on run v2's top (a development run on the flow's own extraction, which gives the same pin margins as
+  sign-off's): 34 changes on 15 pins, routed to 0 markers, take the pin budgets from 17 failures to 2, on one pin
+  (u_part3 `scan_in[0]` arrives 33.2 ps after its copy's mean clock at FF, against 40), with flat setup +14.9 ps and
+  hold +8.8 ps. A second round on its result moved the miss to another pin (31.4 ps) and is not kept: the choose
+  step's placement estimate of a net joined by a removed repeater missed the routed result by up to 41 ps.
+  `make eco1` with sign-off's files, the ECO's sign-off (`signoff/vcor_top_eco1.toml`) and the own checks on it
+  have not been run yet, so release 1.1 has no sign-off verdict.
 - Unit benches of the marker unit and the scale unit's multiplier (`tb/units`, `make units`, `make units-fail`, in
   CI) kill mutants 6 and 16 of the top's draw, each seen failing on its hand-written patch and registered as a
   `[[fault]]` (faults check: 2 of 2 passed); mutants 10, 23 and 95 keep their reasons (`runs/m3_unit_benches.rst`).
