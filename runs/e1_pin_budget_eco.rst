@@ -122,6 +122,22 @@ measured 33.2; u_part3 ``scan_in[3]``'s top side was planned at 42.1 ps and meas
 at 41.5 and measured 39.5. Pins that the ECO did not touch moved by up to 6 ps (u_part0 ``scan_in[0]``: hold 57.1
 to 51.3 ps), where the router moved neighbouring wires.
 
+signoff's frozen and goals checks on round 1's database (a scratch copy of ``signoff/vcor_top_eco1.toml`` pointing
+at it, ``--only frozen,goals``; the other goals of the locked limits measure nothing in such a run and error):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 168 s   (ports, pins, pin_order, outline, clock_tree, logic: 0 changes)
+   pass cells_added: 6 (at most 6)
+   pass cells_removed: 11 (at most 11)
+   pass cells_resized: 17 (at most 17)
+   pass cells_moved: 3 (at most 23)
+   fail nets_rerouted: 253 (at most 114)
+
+The ECO's own bound on rerouted nets, set from the plan before the run (twice the 57 nets whose pins change), is
+missed: the router rewired 253 nets, where 42 were destroyed and routed again, against 8 for 5 in the partition
+trial. The goal stays as set, and the miss stands.
+
 Round 2 on round 1's result (development run)
 ---------------------------------------------
 

@@ -127,8 +127,10 @@ rebuilds it) and adds a timing ECO on the routed top for the partition pin budge
   (u_part3 `scan_in[0]` arrives 33.2 ps after its copy's mean clock at FF, against 40), with flat setup +14.9 ps and
   hold +8.8 ps. A second round on its result moved the miss to another pin (31.4 ps) and is not kept: the choose
   step's placement estimate of a net joined by a removed repeater missed the routed result by up to 41 ps.
-  `make eco1` with sign-off's files, the ECO's sign-off (`signoff/vcor_top_eco1.toml`) and the own checks on it
-  have not been run yet, so release 1.1 has no sign-off verdict.
+  signoff's frozen check on that database passes (ports, pins, pin order, outline, clock tree and logic unchanged;
+  6 cells added, 11 removed, 17 resized, 3 moved), but the ECO's own bound of 114 rerouted nets is missed (253).
+  `make eco1` with sign-off's files, the ECO's full sign-off (`signoff/vcor_top_eco1.toml`) and the own checks on
+  it have not been run yet, so release 1.1 has no sign-off verdict.
 - Unit benches of the marker unit and the scale unit's multiplier (`tb/units`, `make units`, `make units-fail`, in
   CI) kill mutants 6 and 16 of the top's draw, each seen failing on its hand-written patch and registered as a
   `[[fault]]` (faults check: 2 of 2 passed); mutants 10, 23 and 95 keep their reasons (`runs/m3_unit_benches.rst`).
