@@ -102,7 +102,10 @@ signoff's release bars (`signoff run --release`, in which nothing may be open), 
 through all 20 chains, both fixed latencies (5 and 3) on the RTL and on both levels' final netlists, and the
 hand-off views built by `make handoff` from those databases. The partition pin budgets are not met (the own check
 above), and the databases were built from an empty folder at 3de7e31 and then by an incremental make at 44b1717
-rather than by one make from empty. Later commits change records, documents and the project's own checks only.
+rather than by one make from empty (run v2 has since done that at 87ff15c). Later commits leave release 1.0's flow stages
+and their inputs as they are and add release 1.1's ECO stage, its sign-off configuration, unit benches and checks;
+the top's sign-off configuration now shares its settings with the ECO's (`signoff/vcor_top_base.toml`) and runs
+two `[[fault]]` entries for the unit benches.
 
 ## Release 1.1 (in progress)
 
@@ -153,7 +156,7 @@ among them), the four-state simulation, the partition's flow through global plac
 (chain members, port pairs and chain ends among them, and a chain file with one flop left out, which must fail),
 and `signoff run --early` on both levels, the unit benches and their mutant patches (`make units`, `make
 units-fail`), and `signoff validate` on the three sign-off configurations. `.ci/run` calls it; it passed (12 of 12)
-in about 10 minutes on 15 cores from a clean clone with an empty `HOME` at commits 957be80 and c271e13.
+in about 10 minutes on 15 cores from a clean clone with an empty `HOME` at commits 957be80, c271e13 and 959b7e9 (later commits change documents only).
 The project's own layout checks (`make check-own`: flat timing,
 partition pin budgets on both sides, scan shift through all 20 chains, outline and utilization targets, four-state)
 and each one's bad-input run (`make check-own-fail`) need the routed databases and run from `make signoff`, as do
