@@ -4,7 +4,7 @@ e1: the pin-budget ECO on the routed top of release 1.0
 Release 1.0 (44b1717, run v1) signs off both levels, but its flat timing left 17 partition pins short of their
 budgets: u_part2's ``scan_in`` and u_part3's ``scan_out[2]`` on the top's side at SS, and u_part1's and u_part3's
 ``scan_in`` before their 40 ps hold budget at FF. This run closes them by a timing ECO on the routed top, as a stage
-of its own (``make eco1``: ``flow/vcor_top/eco_budgets.tcl``, ``mk/eco1.mk``), and signs the result off with its own
+of its own (``make eco1``: ``flow/eco/eco_budgets.tcl``, ``mk/eco1.mk``), and signs the result off with its own
 configuration (``signoff/vcor_top_eco1.toml``). The RTL, the partition, its views and the 1.0 flow are unchanged, so
 ``make`` still rebuilds release 1.0 and the ECO runs on it.
 
@@ -16,15 +16,24 @@ Inputs: the top's ``6_final.odb`` of release 1.0, sign-off's SS and FF parasitic
 sign-off's netlists and parasitics, judged by ``scripts/pin_budgets.py --margins``). No instance name is typed in:
 the pins come from the margins table, and each pin's chain from the netlist.
 
-A pin is worked on when its top side keeps less than 30 + 10 ps at SS, or its ``scan_in`` arrives less than 40 + 8 ps
-after the copy's mean clock at FF (the guards cover the estimate on the changed nets). Its chain is the run of
-buffers between the pin and the top's port or register, each driving only the next. The changes tried, one at a
-time, are: any buffer of the chain resized to any drive and threshold flavour that the flow may use; a buffer that
-is no port's buffer taken out, alone or with the buffer that then drives the joined net resized; and, ahead of an
-input pin, one more buffer, alone or (for a pin with a hold budget) with a buffer of the chain resized, since the
-slow corner affords a delay at the pin only once the chain is faster there. Each is judged at SS and FF together by the larger of the two shortfalls, on the chain's
-nets estimated from placement before and after the change (the margin after a change is the flat margin plus that
-difference). The best change is kept until both targets are met, nothing helps, or four changes are made.
+A pin is worked on when its top side keeps less than 30 + 5 ps at SS, or its ``scan_in`` arrives less than 40 + 5 ps
+after the copy's mean clock at FF (``ECO_SELECT``; a pin that is not changed keeps its margins). Its chain is the
+run of buffers between the pin and the top's port or register, each driving only the next. The changes tried, one
+at a time, are: any buffer of the chain resized to any drive and threshold flavour that the flow may use; a buffer
+that is no port's buffer taken out, alone or with the buffer that then drives the joined net resized; and, ahead of
+an input pin, one more buffer, alone or (for a pin with a hold budget) with a buffer of the chain resized, since
+the slow corner affords a delay at the pin only once the chain is faster there. Each is judged at SS and FF
+together by the larger of the two shortfalls against the bounds plus a guard of 15 ps on each side
+(``ECO_GUARD_SETUP``, ``ECO_GUARD_HOLD``), on the chain's nets estimated before and after the change (the margin
+after a change is the flat margin plus that difference). The best change is kept until both guarded targets are
+met, nothing helps, or four changes are made; a pin whose window is narrower than both guards ends with its two
+shortfalls about equal. The chain's nets are estimated from placement with the resistance and capacitance per um
+that sign-off extracted for each (``scripts/spef_nets.py`` copies their sections out of sign-off's SPEF); a net
+that a removal joins takes its two nets' totals over their summed spans, and only an added buffer's net to its
+pin takes the platform's layer values. Before each measure the chain's load pins are taken off their nets and put
+back, since a new estimate alone does not make the timer time a net again (see "Fifth attempt" below).
+``ECO_STEP=predict`` makes a written plan's changes and reports the margins this model gives, for comparison with
+the routed result.
 
 The changes are made on the database itself (resizes by ``swapMaster``, removals by moving the loads to the
 driving net, insertions by new instances): the resizer's commands stopped with EST-0104 once sign-off's parasitics
@@ -173,6 +182,39 @@ is therefore not kept in ``make eco1``: it moved the miss to another pin without
 What would close it, not yet run: judge a removal on the joined net's own extracted parasitics scaled from its two
 segments (or on a global route of the joined net, ``estimate_parasitics -global_routing`` after an incremental
 global route), and keep the guard at FF larger than the estimate's miss on such nets.
+
+Fifth attempt: the estimate reaches the timer, two rounds
+---------------------------------------------------------
+
+Cause found. ``est::estimate_parasitic_net`` replaces a net's parasitics (``report_net`` shows the new wire
+capacitance) but does not make the timer time the net again: with every net of a chain estimated at ten times the
+layer values, the arrival at the pin did not move until a load pin of each net was taken off and put back, and then
+it moved by 4,700 ps. The choose step of rounds 1 and 2 above therefore judged most changes on delays that the
+timer had kept from before (only nets whose pins a change had just moved were timed again), which is also why the
+apply step's own report differed from the choose step's by up to 165 ps. The step now takes each chain net's load
+pins off and puts them back before every measure (all of them before any estimate: putting a pin back also drops
+the parasitics of its instance's other nets), and estimates each chain net with its own extracted totals per um
+(``scripts/spef_nets.py``), a joined net with its two nets' totals.
+
+The same model replaying round 1's plan (``ECO_STEP=predict`` on run v2's top and round 1's plan) against round
+1's routed result, ps of error over the 27 pin sides: the old choose step's figures missed by 13.2 on average (54.1
+at most), the fixed model with the layer values by 16.1 (65.2), and with the extracted totals by 14.0 (58.9). The
+stale timer was not the only error: a net joined from two or three repeater spans is routed again as one long
+unbuffered net, whose delay grows with the square of its length and depends on the layers the router picks.
+
+So the stage now runs in two rounds, as an ECO is closed in practice: round 1 on release 1.0's top with sign-off's
+parasitics and margins, round 2 on round 1's routed result with its own extraction and the flat margins measured on
+it. The guards are 15 ps on both sides, and only pins within 5 ps of a bound are worked on.
+
+Round 1 (development run on run v2's top, sign-off's SS and FF parasitics and the flat margins of sign-off's files
+of v2, which equal the flow's to the 0.1 ps): 14 pins, 52 changes (12 buffers added, 13 removed, 27 resizes of 19
+start cells and 2 added buffers), every planned side at or above 13.9 ps over its bound. ``make eco1`` in a clone
+with a copy of v2's build made the same plan and, routed, the same DEF and netlist, byte for byte (the SPEF differs
+only in its date line). Routed (46 nets, 0 markers) and timed flat on its own extraction: hold at least +8.8 ps,
+every ``scan_in`` at least 12.8 ps after its hold budget (52.8 ps after the copy's mean clock), but three top sides
+short at SS: u_part3 ``scan_in[1]`` at -19.7 ps (planned 51.5; its three spans joined into one net of 6.9 kohm and
+42.1 fF routed, against 6.3 kohm and 33.3 fF summed), u_part1 ``scan_in[1]`` at 23.1 (planned 46.9) and
+``scan_in[2]`` at 26.6 (planned 47.7).
 
 Port-register skew at the top
 -----------------------------

@@ -235,7 +235,7 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=sorted(PERIODS))
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--margins", help="also write every pin's margin on each side to this table (TSV), for the "
-                        "top's budget ECO (flow/vcor_top/eco_budgets.tcl)")
+                        "top's budget ECO (flow/eco/eco_budgets.tcl)")
     args = parser.parse_args()
 
     try:

@@ -112,7 +112,7 @@ two `[[fault]]` entries for the unit benches.
 Release 1.1 keeps release 1.0 as it is built (RTL, partition, views and flow unchanged, so that `make` still
 rebuilds it) and adds a timing ECO on the routed top for the partition pin budgets (`runs/e1_pin_budget_eco.rst`):
 
-- `make eco1` (`flow/vcor_top/eco_budgets.tcl`, `mk/eco1.mk`) reads the top's `6_final.odb`, sign-off's SS and FF
+- `make eco1` (`flow/eco/eco_budgets.tcl`, `mk/eco1.mk`) reads the top's `6_final.odb`, sign-off's SS and FF
   parasitics of it and the flat pin margins of release 1.0, and works on each pin that keeps less than its bound
   plus a guard: buffers on the pin's private chain are resized, taken out (where the net was already buffered) or
   added next to an input pin, each change judged at SS and FF together. It legalizes only new and resized cells,
