@@ -216,6 +216,47 @@ short at SS: u_part3 ``scan_in[1]`` at -19.7 ps (planned 51.5; its three spans j
 42.1 fF routed, against 6.3 kohm and 33.3 fF summed), u_part1 ``scan_in[1]`` at 23.1 (planned 46.9) and
 ``scan_in[2]`` at 26.6 (planned 47.7).
 
+Round 2 on that result (development run, ``ECO_INSERT_PREFIX=eco2_budget_buf``, its own extraction and the flat
+margins on it): 3 pins, 5 changes: u_part1 ``scan_in[1]``'s third added buffer out with the second resized,
+``scan_in[2]``'s first added buffer resized, and u_part3 ``scan_in[1]``'s added buffer out with the port's wire
+buffer resized (BUFx12f_ASAP7_75t_SL). Routed (6 nets, 0 markers) and timed flat on its extraction:
+
+.. code-block:: text
+
+   PASS flat timing: no negative setup or hold slack, hold at least 0.0050 ns in func, shift at slow, fast
+        (setup +14.9 ps func slow, hold +8.8 ps func fast, the same worst slacks as release 1.0's)
+   PASS pin budgets: both sides of 96 groups of four copies keep at least 30 ps, and 16 groups keep their
+        hold budgets, in func, shift at slow, fast
+
+Per pin, ps left on the top's side at SS (bound 30, the worse of the two modes) and the earliest arrival after the
+copy's mean clock at FF (bound 40), for release 1.0 (v2), after round 1 and after round 2:
+
+.. code-block:: text
+
+   pin                    top SS   v2     r1     r2 | hold FF   v2     r1     r2
+   u_part1/scan_in[0]             43.4   35.5   35.5 |          40.8   64.7   64.7
+   u_part1/scan_in[1]             67.1   23.1   46.5 |          27.4   70.0   56.9
+   u_part1/scan_in[2]             34.1   26.6   47.6 |          44.6   68.3   58.4
+   u_part1/scan_in[3]             80.0   44.6   44.6 |          33.5   54.6   54.6
+   u_part2/scan_in[0]             27.0   41.9   41.2 |          74.5   82.4   82.9
+   u_part2/scan_in[1]            -10.2   61.3   60.4 |          94.7   75.1   75.7
+   u_part2/scan_in[2]              6.9   64.9   64.9 |          89.5   62.0   62.0
+   u_part2/scan_in[3]             18.6   43.6   47.3 |          76.5   80.2   77.1
+   u_part3/scan_in[0]             69.7   46.7   46.1 |          28.2   63.1   63.5
+   u_part3/scan_in[1]             59.0  -19.7  107.2 |          33.9  110.0   48.0
+   u_part3/scan_in[2]             66.0   51.2   51.2 |          32.6   52.8   52.8
+   u_part3/scan_in[3]             47.8   53.9   36.6 |          39.8   66.9   80.4
+   u_part3/scan_out[0]            30.9   65.3   65.3 |
+   u_part3/scan_out[2]            24.5  159.4  159.4 |
+
+Every pin of every copy now keeps 30 ps on both sides and every ``scan_in`` its 40 ps hold budget, the closest
+being u_part1 ``scan_in[0]``'s top side (35.5 ps) and u_part3 ``scan_in[1]``'s hold (48.0 ps). u_part3
+``scan_in[3]``, which round 2 did not change, moved by 17 ps on its top side where the router rewired its
+neighbourhood. Against release 1.0 the two rounds add 10 buffers, remove 13 and resize 19 of the start's cells.
+These are development figures on the flow's extraction; ``make signoff`` takes the same two rounds (``make eco1``:
+round 1's plan, DEF and netlist came out identical to the development run's, byte for byte) and judges the result
+on sign-off's files.
+
 Port-register skew at the top
 -----------------------------
 

@@ -30,7 +30,7 @@ SRAM powers as specified (power, IR drop, paths through the SRAMs) are estimates
 | Setup and hold at 1.0 GHz, top | closed at SS and FF, extracted | setup +14.9 ps, hold +12.7 ps (FF), every mode and corner | 44b1717, v1 | met (paths through the SRAMs are estimates) |
 | Setup and hold, flat across both levels | closed, hold at least +5 ps | setup +14.9 ps, hold +8.8 ps (FF) and +32.8 ps (SS), both modes | 44b1717, v1 | met |
 | Slew at the top | at most 0.32 ns | no pin over at any corner (worst 0.3176 ns at SS) | 44b1717, v1 | met |
-| Partition pin budgets in all four contexts | each side keeps 30 ps in every context, corner and mode | every pin of every copy but: u_part2's `scan_in` on the top's side (-10.2 to 27.0 ps), u_part3's `scan_out[2]` on the top's side (24.5 ps), and u_part1's and u_part3's `scan_in` earliest arrivals at FF (27.4 to 39.8 ps against the 40 ps hold budget); the partition's side of `scan_in` now keeps 109.5 ps or more (was -4.7) | 44b1717, v1; ECO development run on v2's top: every pin but u_part3 `scan_in[0]` at FF (33.2 ps against 40), flow files, not signed off | 8549217, e1 | open (fourth attempt in progress) |
+| Partition pin budgets in all four contexts | each side keeps 30 ps in every context, corner and mode | every pin of every copy but: u_part2's `scan_in` on the top's side (-10.2 to 27.0 ps), u_part3's `scan_out[2]` on the top's side (24.5 ps), and u_part1's and u_part3's `scan_in` earliest arrivals at FF (27.4 to 39.8 ps against the 40 ps hold budget); the partition's side of `scan_in` now keeps 109.5 ps or more (was -4.7) | 44b1717, v1; ECO's two rounds in a development run on v2's top (flow's extraction, not signed off): every pin of every copy, both sides, the closest 35.5 ps on the top's side (u_part1 `scan_in[0]`), every `scan_in` at least 48.0 ps after its copy's mean clock at FF | 57c55c1, e1 | open until the release run of 1.1 measures it on sign-off's files |
 | Copies' clock balance | within 15 ps of the top's port registers | -6.7 to +5.7 ps at SS (placement estimates, after the tree) | 44b1717, v1 | met |
 | Port-register skew, top | within 50 ps of the mean (signoff's clocks check) | 48.7 ps at SS, 35.0 at TT, 37.8 at FF | 44b1717, v1 | met |
 | Static IR drop | at most 3% (1.0% partition, 2.0% top) | partition 0.20%; top 1.22% (VDD) and 1.41% (VSS), each partition at its own run's 23.65 mW | 44b1717, v1 | met (estimate) |
@@ -57,8 +57,9 @@ Open, with what limits each:
   gained (-10.2 to 27.0 ps left; the placement estimate had shown that loss), u_part3's `scan_out[2]` keeps 24.5 ps
   on the top's side, and at FF the top brings u_part1's and u_part3's `scan_in` pins 27.4 to 39.8 ps after the
   copy's mean clock, inside the new 40 ps hold budget. Flat timing passes on every one of these paths (flat hold
-  +8.8 ps). The fourth attempt, the timing ECO of release 1.1, takes that to one pin in a development run (above);
-  what it still needs is an estimate of joined nets closer to the router's, and its run from sign-off's files.
+  +8.8 ps). The fourth attempt, the timing ECO of release 1.1, took that to one pin in a development run; the
+  fifth (the ECO's estimate fixed, two rounds) passes the check in a development run on the flow's extraction
+  (above). It stays open until the release run measures it on sign-off's files.
 - Release 1.0's databases of v1 came from a clean build at 3de7e31 and an incremental make at 44b1717; run v2 has
   since built release 1.0's flow (87ff15c) with one `make signoff` from an empty `build/`, with both sign-offs
   passing and the same figures (`runs/e1_pin_budget_eco.rst`).
@@ -112,28 +113,32 @@ two `[[fault]]` entries for the unit benches.
 Release 1.1 keeps release 1.0 as it is built (RTL, partition, views and flow unchanged, so that `make` still
 rebuilds it) and adds a timing ECO on the routed top for the partition pin budgets (`runs/e1_pin_budget_eco.rst`):
 
-- `make eco1` (`flow/eco/eco_budgets.tcl`, `mk/eco1.mk`) reads the top's `6_final.odb`, sign-off's SS and FF
-  parasitics of it and the flat pin margins of release 1.0, and works on each pin that keeps less than its bound
-  plus a guard: buffers on the pin's private chain are resized, taken out (where the net was already buffered) or
-  added next to an input pin, each change judged at SS and FF together. It legalizes only new and resized cells,
-  routes only their nets and writes `7_eco.odb`, `.def`, `.v`, `.spef` and `.gds`.
+- `make eco1` (`flow/eco/eco_budgets.tcl`, `mk/eco1.mk`) runs two rounds. Round 1 reads the top's `6_final.odb`,
+  sign-off's SS and FF parasitics of it and the flat pin margins of release 1.0, and works on each pin within 5 ps
+  of a bound: buffers on the pin's private chain are resized, taken out (where the net was already buffered) or
+  added next to an input pin, each change judged at SS and FF together against the bounds plus 15 ps, on the chain's
+  nets estimated with their extracted totals. It legalizes only new and resized cells, routes only their nets and
+  writes `7_eco_r1.*`. Round 2 does the same on round 1's routed result, its own extraction and the flat margins
+  measured on it, and writes `7_eco.odb`, `.def`, `.v`, `.spef` and `.gds`.
 - `signoff/vcor_top_eco1.toml` signs the ECO off with the same locked limits (shared settings in
   `signoff/vcor_top_base.toml`) and a `[frozen]` table on the 1.0 database (ports, pins, pin order, outline, clock
-  tree, logic). `make signoff` builds release 1.0, signs off both levels, applies the ECO, signs it off and runs the
-  own checks on it, with flat hold held to +5 ps. `make handoff` takes the top's views from the ECO.
+  tree, logic), with goals on the frozen figures set from the two plans. `make signoff` builds release 1.0, signs
+  off both levels, applies the ECO, signs it off and runs the own checks on it, with flat hold held to +5 ps.
+  `make handoff` takes the top's views from the ECO.
 - Run v2: a fresh clone of 87ff15c (whose flow equals release 1.0's) built by `make signoff SIGNOFF_ARGS="-j 8
   --release"` from an empty `build/` in 7 h on 15 cores: SIGNOFF PASS for `vcor_part` (29 checks) and `vcor_top`
   (30 checks), every own check as in v1 (pin budgets 17 failures, the rest PASS, all 8 bad inputs fail), and every
   figure read equal to v1's. Release 1.0 has so been built and signed off by one make from an empty folder.
-- The ECO on run v2's top (a development run on the flow's own extraction, which gives the same pin margins as
-  sign-off's): 34 changes on 15 pins, routed to 0 markers, take the pin budgets from 17 failures to 2, on one pin
-  (u_part3 `scan_in[0]` arrives 33.2 ps after its copy's mean clock at FF, against 40), with flat setup +14.9 ps and
-  hold +8.8 ps. A second round on its result moved the miss to another pin (31.4 ps) and is not kept: the choose
-  step's placement estimate of a net joined by a removed repeater missed the routed result by up to 41 ps.
-  signoff's frozen check on that database passes (ports, pins, pin order, outline, clock tree and logic unchanged;
-  6 cells added, 11 removed, 17 resized, 3 moved), but the ECO's own bound of 114 rerouted nets is missed (253).
-  `make eco1` with sign-off's files, the ECO's full sign-off (`signoff/vcor_top_eco1.toml`) and the own checks on
-  it have not been run yet, so release 1.1 has no sign-off verdict.
+- Fifth attempt at the pin budgets (development run on run v2's top, 57c55c1): the earlier choose step judged most
+  changes on delays that the timer had kept from before each change (a new wire estimate alone does not make
+  OpenSTA time a net again), which is why its first round left 2 failures and its second moved them. With that
+  fixed, round 1 (52 changes on 14 pins) met every hold budget but left three top sides short (u_part3 `scan_in[1]`
+  at -19.7 ps, where three repeater spans joined into one net routed 70 ps slower than estimated), and round 2 (5
+  changes on those 3 pins) closed them: pin budgets PASS (every pin of every copy keeps 30 ps on both sides, the
+  closest 35.5 ps; every `scan_in` arrives at least 48.0 ps after its copy's mean clock at FF), flat setup +14.9 ps
+  and hold +8.8 ps, on the flow's extraction. `make eco1` in a clone made round 1's plan, DEF and netlist
+  identical to the development run's. The ECO's sign-off and the own checks on sign-off's files come from the
+  release run, which has not finished, so release 1.1 has no sign-off verdict yet.
 - Unit benches of the marker unit and the scale unit's multiplier (`tb/units`, `make units`, `make units-fail`, in
   CI) kill mutants 6 and 16 of the top's draw, each seen failing on its hand-written patch and registered as a
   `[[fault]]` (faults check: 2 of 2 passed); mutants 10, 23 and 95 keep their reasons (`runs/m3_unit_benches.rst`).
