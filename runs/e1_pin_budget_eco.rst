@@ -257,6 +257,22 @@ These are development figures on the flow's extraction; ``make signoff`` takes t
 round 1's plan, DEF and netlist came out identical to the development run's, byte for byte) and judges the result
 on sign-off's files.
 
+Sign-off of the development result. ``signoff run signoff/vcor_top_eco1.toml -j 8 --record`` on round 2's
+database and its GDS (streamed by the ``7_eco.gds`` rule), in a clone of 57c55c1 with a copy of run v2's build:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed (ports, pins, pin_order, outline, clock_tree, logic: 0 changes)
+   PASS  goals        11 of 11 items passed
+         cells_added 10 (at most 10), cells_removed 13 (at most 13), cells_resized 19 (at most 19),
+         cells_moved 3 (at most 29), nets_rerouted 257 (at most 461)
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vcor_top_eco1: 31 passed; not applicable: antenna, rebuilt, record
+
+Its figures (setup +14.9 ps, hold +12.7 ps, wire 421,309 um, 128.97 mW) are the rows of ``vcor_top_eco1`` in
+``runs/signoff.csv``, against which the release run's ``record`` check compares its own. This is not the release
+verdict: the run was not under the release bars, and its inputs were copied from run v2 rather than built.
+
 Port-register skew at the top
 -----------------------------
 

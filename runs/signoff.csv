@@ -32,3 +32,20 @@ vcor_top,setup_slack_ns,0.023784
 vcor_top,synth_cells,37300
 vcor_top,timed_endpoints,35648
 vcor_top,wire_length_um,421810
+vcor_top_eco1,bench_ingress_latency_max,5
+vcor_top_eco1,bench_ingress_latency_min,5
+vcor_top_eco1,bench_readout_cycles,1077
+vcor_top_eco1,bench_snapshot_cycles,3
+vcor_top_eco1,cell_area_um2,6990.28
+vcor_top_eco1,core_area_um2,73206.1
+vcor_top_eco1,die_area_um2,74400.9
+vcor_top_eco1,excepted_endpoints,0
+vcor_top_eco1,exceptions,4
+vcor_top_eco1,hold_slack_ns,0.012657
+vcor_top_eco1,ingress_latency_spread,0
+vcor_top_eco1,period_ns,1
+vcor_top_eco1,power_mw,128.967
+vcor_top_eco1,setup_slack_ns,0.014888
+vcor_top_eco1,synth_cells,37300
+vcor_top_eco1,timed_endpoints,35648
+vcor_top_eco1,wire_length_um,421309
