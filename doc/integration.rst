@@ -19,7 +19,8 @@ copy's parasitics by instance path, closes at both corners in both modes (v1: se
 closed: the partition pin budgets, where u_part2's ``scan_in`` and u_part3's ``scan_out[2]`` keep less than the
 planned 30 ps on the top's side at the slow corner in ``func``, and u_part1's and u_part3's ``scan_in`` arrive
 before the 40 ps hold budget at the fast corner (below); these are margins of the plan between the two levels, not
-timing failures, since flat timing passes. The DRC deck samples windows (152 of the top's 759 and 36 of the
+timing failures, since flat timing passes. Release 1.1's ECO on the top meets them in a development run (below,
+"After release 1.1's ECO"); its release run has not finished, so release 1.1 is not signed off. The DRC deck samples windows (152 of the top's 759 and 36 of the
 partition's 100 in each draw; v1 adds two more draws at each level).
 
 Hand-off views
@@ -204,6 +205,14 @@ at the fast corner in both modes: u_part1's pins arrive 27.4 and 33.5 ps and u_p
 copy's mean clock, against 40 ps; the flat hold on those paths still passes (+8.8 ps is the design's worst hold).
 Three attempts have missed (README): the east copies' ``scan_in`` nets gained two repeaters each in v1 on top of the
 buffering they had, which cost the top's side more than it gained.
+
+After release 1.1's ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 closes these by a timing ECO on the top's side only (buffers between the copies' pins and the top's
+ports, ``runs/e1_pin_budget_eco.rst``); the partition and its views are release 1.0's. Per copy:
+
+.. include:: budgets_per_copy.rst
 
 Power
 -----

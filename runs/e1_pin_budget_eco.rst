@@ -269,7 +269,9 @@ database and its GDS (streamed by the ``7_eco.gds`` rule), in a clone of 57c55c1
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS vcor_top_eco1: 31 passed; not applicable: antenna, rebuilt, record
 
-Its figures (setup +14.9 ps, hold +12.7 ps, wire 421,309 um, 128.97 mW) are the rows of ``vcor_top_eco1`` in
+The layout picture of that database is ``runs/layout_eco1.png`` (``make picture-eco1``; at this scale it looks as
+release 1.0's, since the ECO moves 3 cells and rewires 257 nets). Its figures (setup +14.9 ps, hold +12.7 ps, wire
+421,309 um, 128.97 mW) are the rows of ``vcor_top_eco1`` in
 ``runs/signoff.csv``, against which the release run's ``record`` check compares its own. This is not the release
 verdict: the run was not under the release bars, and its inputs were copied from run v2 rather than built.
 

@@ -358,3 +358,33 @@ are placement estimates. Area is the standard-cell area without taps. A record o
      - 0
      - 0
      - --
+   * - `e1 <e1_pin_budget_eco.rst>`_
+     - 57c55c1
+     - vcor_top
+     - fifth attempt, round 1 on v2's top (sign-off's parasitics and margins, development run): 52 changes, 0 markers; every hold budget met, 3 top sides short; flat PASS
+     - +14.9 (flat)
+     - 0
+     - +8.8 (fast, flat)
+     - 0
+     - 0
+     - --
+   * - `e1 <e1_pin_budget_eco.rst>`_
+     - 57c55c1
+     - vcor_top
+     - fifth attempt, round 2 on round 1's result: 5 changes, 0 markers; pin budgets PASS (flow's extraction); flat PASS
+     - +14.9 (flat)
+     - 0
+     - +8.8 (fast, flat)
+     - 0
+     - 0
+     - --
+   * - `e1 <e1_pin_budget_eco.rst>`_
+     - 57c55c1
+     - vcor_top
+     - signoff --record on round 2's database (copied inputs, not the release bars): SIGNOFF PASS, 31 checks; frozen goals met
+     - +14.9
+     - 0
+     - +12.7 (fast)
+     - 0
+     - 0
+     - --
