@@ -139,6 +139,11 @@ rebuilds it) and adds a timing ECO on the routed top for the partition pin budge
   and hold +8.8 ps, on the flow's extraction. `make eco1` in a clone made round 1's plan, DEF and netlist
   identical to the development run's. The ECO's sign-off and the own checks on sign-off's files come from the
   release run, which has not finished, so release 1.1 has no sign-off verdict yet.
+- Release run v3: a fresh clone of 6d6cd9e with `build/` a link to an empty folder, `make signoff
+  SIGNOFF_ARGS="-j 8 --release"`, started at 04:20 UTC on 2026-12-27. It builds release 1.0 at both levels, the
+  ECO's two rounds, and signs off `vcor_part`, `vcor_top` and `vcor_top_eco1` with the own checks on the ECO. It
+  had not finished when this was written; it is resumed by the same make at the same commit. The commits after
+  6d6cd9e change documents, records and a report generator only (`scripts/budget_table.py`).
 - Unit benches of the marker unit and the scale unit's multiplier (`tb/units`, `make units`, `make units-fail`, in
   CI) kill mutants 6 and 16 of the top's draw, each seen failing on its hand-written patch and registered as a
   `[[fault]]` (faults check: 2 of 2 passed); mutants 10, 23 and 95 keep their reasons (`runs/m3_unit_benches.rst`).
@@ -161,7 +166,7 @@ among them), the four-state simulation, the partition's flow through global plac
 (chain members, port pairs and chain ends among them, and a chain file with one flop left out, which must fail),
 and `signoff run --early` on both levels, the unit benches and their mutant patches (`make units`, `make
 units-fail`), and `signoff validate` on the three sign-off configurations. `.ci/run` calls it; it passed (12 of 12)
-in about 10 minutes on 15 cores from a clean clone with an empty `HOME` at commits 957be80, c271e13 and 959b7e9 (later commits change records and documents only).
+in about 10 minutes on 15 cores from a clean clone with an empty `HOME` at commits 957be80, c271e13, 959b7e9 and ef3781e (later commits change records, documents and the budget table's generator only).
 The project's own layout checks (`make check-own`: flat timing,
 partition pin budgets on both sides, scan shift through all 20 chains, outline and utilization targets, four-state)
 and each one's bad-input run (`make check-own-fail`) need the routed databases and run from `make signoff`, as do
