@@ -269,6 +269,23 @@ database and its GDS (streamed by the ``7_eco.gds`` rule), in a clone of 57c55c1
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS vcor_top_eco1: 31 passed; not applicable: antenna, rebuilt, record
 
+The own checks on that sign-off's files (``make check-own CHECK_SOURCE=signoff
+SIGNOFF_TOP_OUT=build/signoff/vcor_top_eco1 CHECK_TAG=_eco1 FLAT_HOLD_FLOOR_NS=0.005``, as ``make signoff`` runs
+them):
+
+.. code-block:: text
+
+   PASS four-state, targets (utilization, SLVT shares, outline, columns, channels)
+   PASS flat timing: no negative setup or hold slack, hold at least 0.0050 ns in func, shift at slow, fast
+   PASS pin budgets: both sides of 96 groups of four copies keep at least 30 ps, and 16 groups keep their hold
+        budgets, in func, shift at slow, fast
+   PASS scan shift vcor_part: 4 chains through final.v
+   PASS scan shift vcor_top: 20 chains through final.v
+
+On sign-off's extraction every pin margin equals the flow's to the 0.01 ps (1,192 pin sides), so the table above
+stands for both. ``make eco1`` in a second clone (57c55c1, a copy of run v2's build) ran both rounds and wrote a
+``7_eco.def`` and ``7_eco.v`` identical to this database's, byte for byte.
+
 The layout picture of that database is ``runs/layout_eco1.png`` (``make picture-eco1``; at this scale it looks as
 release 1.0's, since the ECO moves 3 cells and rewires 257 nets). Its figures (setup +14.9 ps, hold +12.7 ps, wire
 421,309 um, 128.97 mW) are the rows of ``vcor_top_eco1`` in
