@@ -286,6 +286,75 @@ On sign-off's extraction every pin margin equals the flow's to the 0.01 ps (1,19
 stands for both. ``make eco1`` in a second clone (57c55c1, a copy of run v2's build) ran both rounds and wrote a
 ``7_eco.def`` and ``7_eco.v`` identical to this database's, byte for byte.
 
+The cells touched, as the two plans name them (``make eco1`` writes the same two files):
+
+.. code-block:: text
+
+   # round 1 (7_eco_r1_plan.txt), in the order made
+   insert {u_part1/scan_in[0]} BUFx24_ASAP7_75t_SL eco_budget_buf_1
+   resize input5559 BUFx12_ASAP7_75t_SL
+   insert {u_part1/scan_in[0]} BUFx10_ASAP7_75t_SL eco_budget_buf_2
+   resize scan_repeater_46287 BUFx24_ASAP7_75t_SL
+   insert {u_part1/scan_in[1]} BUFx24_ASAP7_75t_R eco_budget_buf_3
+   resize input5560 BUFx24_ASAP7_75t_SL
+   insert {u_part1/scan_in[1]} BUFx12_ASAP7_75t_SL eco_budget_buf_4
+   resize scan_repeater_56288 BUFx24_ASAP7_75t_SL
+   insert {u_part1/scan_in[1]} BUFx16f_ASAP7_75t_SL eco_budget_buf_5
+   resize eco_budget_buf_3 BUFx24_ASAP7_75t_SL
+   insert {u_part1/scan_in[2]} BUFx24_ASAP7_75t_L eco_budget_buf_6
+   resize input5550 BUFx10_ASAP7_75t_SL
+   insert {u_part1/scan_in[2]} BUFx12_ASAP7_75t_SL eco_budget_buf_7
+   resize scan_repeater_66289 BUFx24_ASAP7_75t_SL
+   insert {u_part1/scan_in[3]} BUFx16f_ASAP7_75t_R eco_budget_buf_8
+   resize input5551 BUFx24_ASAP7_75t_SL
+   remove scan_repeater_86291
+   resize scan_repeater_96292 BUFx24_ASAP7_75t_SL
+   remove scan_repeater_106293
+   resize scan_repeater_116294 BUFx12f_ASAP7_75t_SL
+   resize wire1550 BUFx12f_ASAP7_75t_SL
+   remove scan_repeater_126295
+   resize scan_repeater_136296 BUFx12f_ASAP7_75t_SL
+   remove scan_repeater_146297
+   resize scan_repeater_156298 BUFx24_ASAP7_75t_SL
+   insert {u_part3/scan_in[0]} BUFx16f_ASAP7_75t_R eco_budget_buf_9
+   resize scan_repeater_166299 BUFx24_ASAP7_75t_SL
+   remove scan_repeater_176300
+   resize wire1544 BUFx2_ASAP7_75t_SL
+   remove scan_repeater_166299
+   resize wire1544 BUFx12f_ASAP7_75t_SL
+   insert {u_part3/scan_in[1]} BUFx12_ASAP7_75t_SL eco_budget_buf_10
+   resize scan_repeater_186301 BUFx24_ASAP7_75t_SL
+   remove scan_repeater_196302
+   resize wire1543 BUFx3_ASAP7_75t_L
+   remove scan_repeater_186301
+   resize wire1543 BUFx12_ASAP7_75t_SL
+   insert {u_part3/scan_in[2]} BUFx10_ASAP7_75t_R eco_budget_buf_11
+   resize scan_repeater_206303 BUFx16f_ASAP7_75t_SL
+   remove scan_repeater_206303
+   resize scan_repeater_216304 BUFx24_ASAP7_75t_SL
+   insert {u_part3/scan_in[2]} BUFx16f_ASAP7_75t_SL eco_budget_buf_12
+   resize eco_budget_buf_11 BUFx16f_ASAP7_75t_SL
+   resize wire1542 BUFx3_ASAP7_75t_SL
+   remove scan_repeater_236306
+   resize wire1541 BUFx4_ASAP7_75t_L
+   remove scan_repeater_226305
+   resize wire1541 BUFx2_ASAP7_75t_SL
+   remove wire1486
+   resize wire13997 BUFx12f_ASAP7_75t_SL
+   remove wire1484
+   resize place5450 BUFx12f_ASAP7_75t_SL
+   # round 2 (7_eco_plan.txt)
+   remove eco_budget_buf_5
+   resize eco_budget_buf_4 BUFx12f_ASAP7_75t_L
+   resize eco_budget_buf_6 BUFx12f_ASAP7_75t_SL
+   remove eco_budget_buf_10
+   resize wire1543 BUFx12f_ASAP7_75t_SL
+
+``make handoff`` and ``make check-handoff`` on that sign-off (the top's GDS, netlist and SPEF from the ECO's database
+and sign-off, the partition's views of release 1.0) pass: the GDS with the partition placed 4 times, the flat
+netlist linked at three corners (49,556 leaf instances at the top), the abstract, the SPEF at three corners with
+every loaded driver annotated, and the four SDC files read without a warning.
+
 The layout picture of that database is ``runs/layout_eco1.png`` (``make picture-eco1``; at this scale it looks as
 release 1.0's, since the ECO moves 3 cells and rewires 257 nets). Its figures (setup +14.9 ps, hold +12.7 ps, wire
 421,309 um, 128.97 mW) are the rows of ``vcor_top_eco1`` in
