@@ -40,7 +40,9 @@ driving net, insertions by new instances): the resizer's commands stopped with E
 were read. ``ECO_STEP=choose`` writes the plan; ``ECO_STEP=apply`` makes it on a fresh copy of the database,
 legalizes the new and resized cells with every other cell locked, routes the nets whose pins changed (incremental
 global route, then the detailed router), puts the fill back and writes ``7_eco.odb``, ``.def``, ``.v`` and
-``.spef``; the GDS is streamed as the final stage's is.
+``.spef``; the GDS is streamed as the final stage's is. Since the fifth attempt, ``make eco1`` runs both steps
+twice: round 1 on release 1.0's top (``7_eco_r1.*``), round 2 on round 1's routed result with its own extraction
+and the flat margins measured on it (``7_eco.*``).
 
 Trials before the run
 ---------------------
