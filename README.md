@@ -136,9 +136,12 @@ rebuilds it) and adds a timing ECO on the routed top for the partition pin budge
   at -19.7 ps, where three repeater spans joined into one net routed 70 ps slower than estimated), and round 2 (5
   changes on those 3 pins) closed them: pin budgets PASS (every pin of every copy keeps 30 ps on both sides, the
   closest 35.5 ps; every `scan_in` arrives at least 48.0 ps after its copy's mean clock at FF), flat setup +14.9 ps
-  and hold +8.8 ps, on the flow's extraction. `make eco1` in a clone made round 1's plan, DEF and netlist
-  identical to the development run's. The ECO's sign-off and the own checks on sign-off's files come from the
-  release run, which has not finished, so release 1.1 has no sign-off verdict yet.
+  and hold +8.8 ps, on the flow's extraction. `make eco1` in a clone (a copy of v2's build) made both rounds'
+  plans, DEFs and netlists identical to the development run's. `signoff run signoff/vcor_top_eco1.toml -j 8
+  --record` on that database gave SIGNOFF PASS (31 checks; frozen 6 of 6; goals met: 10 cells added, 13 removed,
+  19 resized, 3 moved, 257 nets rerouted), not under the release bars and on inputs copied from v2; the own checks
+  on its files all pass (pin margins equal the flow's to 0.01 ps), and `make handoff` and `make check-handoff`
+  from it pass. Release 1.1's verdict is the release run's, which has not finished.
 - Release run v3: a fresh clone of 6d6cd9e with `build/` a link to an empty folder, `make signoff
   SIGNOFF_ARGS="-j 8 --release"`, started at 04:20 UTC on 2026-12-27. It builds release 1.0 at both levels, the
   ECO's two rounds, and signs off `vcor_part`, `vcor_top` and `vcor_top_eco1` with the own checks on the ECO. It
