@@ -30,7 +30,7 @@ SRAM powers as specified (power, IR drop, paths through the SRAMs) are estimates
 | Setup and hold at 1.0 GHz, top | closed at SS and FF, extracted | setup +14.9 ps, hold +12.7 ps (FF), every mode and corner | 44b1717, v1 | met (paths through the SRAMs are estimates) |
 | Setup and hold, flat across both levels | closed, hold at least +5 ps | setup +14.9 ps, hold +8.8 ps (FF) and +32.8 ps (SS), both modes | 44b1717, v1 | met |
 | Slew at the top | at most 0.32 ns | no pin over at any corner (worst 0.3176 ns at SS) | 44b1717, v1 | met |
-| Partition pin budgets in all four contexts | each side keeps 30 ps in every context, corner and mode | every pin of every copy but: u_part2's `scan_in` on the top's side (-10.2 to 27.0 ps), u_part3's `scan_out[2]` on the top's side (24.5 ps), and u_part1's and u_part3's `scan_in` earliest arrivals at FF (27.4 to 39.8 ps against the 40 ps hold budget); the partition's side of `scan_in` now keeps 109.5 ps or more (was -4.7) | 44b1717, v1; ECO's two rounds in a development run on v2's top (flow's extraction, not signed off): every pin of every copy, both sides, the closest 35.5 ps on the top's side (u_part1 `scan_in[0]`), every `scan_in` at least 48.0 ps after its copy's mean clock at FF | 57c55c1, e1 | open until the release run of 1.1 measures it on sign-off's files |
+| Partition pin budgets in all four contexts | each side keeps 30 ps in every context, corner and mode | every pin of every copy but: u_part2's `scan_in` on the top's side (-10.2 to 27.0 ps), u_part3's `scan_out[2]` on the top's side (24.5 ps), and u_part1's and u_part3's `scan_in` earliest arrivals at FF (27.4 to 39.8 ps against the 40 ps hold budget); the partition's side of `scan_in` now keeps 109.5 ps or more (was -4.7) | 44b1717, v1; ECO's two rounds in a development run on v2's top (flow's and sign-off's extraction; that database's signoff --record run PASS, not the release run): every pin of every copy, both sides, the closest 35.5 ps on the top's side (u_part1 `scan_in[0]`), every `scan_in` at least 48.0 ps after its copy's mean clock at FF | 57c55c1, e1 | open until the release run of 1.1 measures it on sign-off's files |
 | Copies' clock balance | within 15 ps of the top's port registers | -6.7 to +5.7 ps at SS (placement estimates, after the tree) | 44b1717, v1 | met |
 | Port-register skew, top | within 50 ps of the mean (signoff's clocks check) | 48.7 ps at SS, 35.0 at TT, 37.8 at FF | 44b1717, v1 | met |
 | Static IR drop | at most 3% (1.0% partition, 2.0% top) | partition 0.20%; top 1.22% (VDD) and 1.41% (VSS), each partition at its own run's 23.65 mW | 44b1717, v1 | met (estimate) |
