@@ -29,8 +29,8 @@ synth = "build/vcor_part/1_synth.v"
 odb = "build/vcor_part/6_final.odb"
 gds = "build/vcor_part/6_final.gds"
 
-# Pin budgets from the plan: samples and reset 0.30 ns in, readout 0.50 ns
-# both ways (the SDC gives rd_data 0.60 ns out), scan_in 0.75 ns and
+# Pin budgets from the plan: samples and reset 0.30 ns in, rd_en and
+# rd_addr 0.50 ns in, rd_data 0.60 ns out, scan_in 0.75 ns and
 # scan_out 0.80 ns, and 5.0 ns in shift. Every input may change right at the
 # mean clock arrival (0 ps) except scan_in, which the top holds to 40 ps or
 # later (a hold budget: the top drives each scan_in pin through 120 to 235 um
@@ -59,7 +59,7 @@ input_ns = [0.0, 0.30]
 name = "rd_*"
 modes = ["func"]
 input_ns = [0.0, 0.50]
-output_ns = [0.0, 0.50]
+output_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = "scan_en"
@@ -74,7 +74,7 @@ input_ns = [0.0, 0.30]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.04, 0.60]
+input_ns = [0.04, 0.75]
 
 [[timing.port]]
 name = "scan_out*"
