@@ -96,14 +96,17 @@ reset on the same sample. The counts are then defined in port cycles as follows.
   the count of counter ``k`` in that integration covers the cycles from its last sweep before ``m`` up to its last
   sweep before ``m'``, excluding the cycle of that last sweep. With a constant spacing every count covers exactly
   ``D`` cycles, shifted earlier by 1 to 496 cycles. When the spacing changes, the first integration at the new
-  spacing covers a length that differs by counter, and is flagged.
+  spacing covers a length that differs by counter, and is flagged. A counter that no sweep reaches between ``m`` and
+  ``m'`` (``D`` below 496) covers no cycles, and its count in that integration is 0.
+- A spacing below 496 cycles can leave a counter unswept for more than 1,023 cycles. Its count is then not defined.
 - Receiver ``r``'s power counts are read and restarted at ``m + r``, so they cover the cycles ``m_prev + r`` to
   ``m + r - 1``, exactly ``D`` cycles, for every spacing.
 - After reset, counting starts with the first cycle in which ``rst_n`` is high at the port, and the sweep starts at
   counter 0 in that cycle. The lag product of that first cycle uses sample 1 of the cycle before it, as the series
   defines, even though that cycle was in reset. The integration that ends at the first marker after reset is not
   reported. The one that ends at the second marker is reported and always carries the spacing flag, because its
-  counts began at a sweep phase that was set by reset, not by a marker.
+  counts began at a sweep phase that was set by reset, not by a marker. No readout runs at the first marker after
+  reset, so table writes do not wait for it.
 
 Each integration is numbered by the count of markers since reset, modulo 256: the integration that ends at the first
 marker is number 1, so the first reported integration is number 2.
@@ -138,7 +141,10 @@ Bits            Field     Meaning
 ``[31:0]``      value     see below
 =============== ========= =====================================================================
 
-The sticky bits are those of the status at the time the beat is issued.
+Every beat of an integration carries the spacing error and overrun bits that its own marker sets. A ``CLEAR``, or a
+word that sets the packet error bit, shows in every beat issued from 4 cycles after that word is accepted, or from 4
+cycles after the table write that it waits behind is taken, and in no beat issued before the word is accepted. A beat
+is issued at most 14 cycles before it enters the result FIFO.
 
 Values:
 
@@ -162,7 +168,7 @@ which is a fraction with 16 bits below the point, saturated just below 1. The ho
 ``D = 2^30``.
 
 **Ratio.** For receiver ``a`` with magnitude count ``g``, ``f = scale(g)``. The inverse-error-function table has 64
-entries of 28 bits, each ``{value[13:0], delta[13:0]}`` (value in bits 27:14). With ``i = f >> 10`` and
+entries of 28 bits, each ``{value[13:0], delta[13:0]}``, both unsigned (value in bits 27:14). With ``i = f >> 10`` and
 ``l = f & 1023``::
 
     t = max(value[i] - ((delta[i] * l) >> 10), 0)
@@ -240,7 +246,8 @@ Header bits    Field     Meaning
 ============== ========= ================================================
 
 Data word ``i`` goes to ``address + i``. A grid point's address is ``32r + t`` (0 to 1,023) and its data word is
-the grid word. A table entry's address is 0 to 63 and its data word holds the entry in ``[27:0]``.
+the grid word. A table entry's address is 0 to 63 and its data word holds the entry in ``[27:0]``. The other bits of
+a grid or table data word are ignored.
 
 ========== ============= ====== ============================================================
 Address    Register      Reset  Fields
@@ -254,7 +261,8 @@ Malformed packets:
 - An unknown opcode (0, 4 to 15): the header is dropped and the packet error sticky bit is set. The next word is a
   header.
 - A data word addressed beyond the end of its register file, grid (1,023) or table (63) is consumed and dropped, and
-  sets the packet error sticky bit.
+  sets the packet error sticky bit. Data words past the end are consumed without waiting for a readout, and the
+  packet counts as partly received until its last data word.
 - A count of 0 is a header alone, with no effect.
 
 A reset discards a packet in progress, and the host starts again with a header.
@@ -265,7 +273,8 @@ Where requests meet
 **Register write and readout.** ``RECIP`` is latched when a marker arrives, together with every other control that the
 readout uses. A write whose data word is accepted 16 or more cycles before a marker at the port is used for the
 integration that ends at that marker. A write accepted in the marker's cycle or later takes effect at the next
-integration to end. In between, either may happen.
+integration to end. In between, either may happen. A register write that waits behind a table write counts from the
+cycle in which that write is taken.
 
 **Table write and readout.** The grid and the table are single-port memories that the readout reads. A grid or table
 write waits while a readout runs (from the marker until its last beat has been issued and read its tables), and
@@ -274,13 +283,29 @@ Two cases flag the readout's beats instead:
 
 - A readout that begins while a table packet is partly received (header accepted, not all data words written) sets
   the table flag on all its beats.
-- A readout that began with an overrun (see below) lets a waiting table write take single cycles from it, so that
-  configuration access is never blocked by overruns. Each beat issued after such a write carries the table flag.
+- A readout that began with an overrun (see below) lets a waiting write go on, so that configuration access is never
+  blocked by overruns. A grid write takes at most one issue cycle in every 16 cycles of that readout, and a table
+  write waits until the readout's ratios are done and then takes none. Each beat issued after such a write carries
+  the table flag. Ratios are those of the table when the readout began, and a coefficient issued after a grid write
+  reads the new point.
 
-**Marker during readout (overrun).** If a marker arrives while the previous readout still has beats that have not
-entered the result FIFO, that readout ends: every one of its beats that has not entered the FIFO, issued or not, is
-dropped, and the overrun sticky bit is set. Beats already in the FIFO and in the output register are kept and sent
-unchanged. The new integration's readout then runs as usual.
+For a packet that waits for no earlier readout, counted from a marker at the port in cycle ``m``:
+
+- A packet whose last data word is accepted by ``m - 16`` is written before that readout reads the tables, and its
+  beats are not flagged.
+- A packet whose header is accepted by ``m`` and whose last data word is accepted after ``m`` counts as partly
+  received. The readout flags all its beats, and the rest of the packet waits for it.
+- A packet whose header is accepted after ``m`` waits for the readout and does not flag its beats.
+- A packet whose last data word is accepted from ``m - 15`` to ``m`` may be written before the readout or not, and its
+  beats may be flagged or not.
+
+**Marker during readout (overrun).** A marker acts on the readout 3 cycles after it is at the port. If the previous
+readout then still has beats that have not entered the result FIFO, that readout ends: every one of its beats that has
+not entered the FIFO, issued or not, is dropped, and the overrun sticky bit is set. Beats already in the FIFO and in
+the output register are kept and sent unchanged. The FIFO holds 16 beats besides the output register, so at most 17
+beats of the ended readout leave after the marker acts, all of them before the new readout's first beat. A readout
+whose beats have all entered the FIFO when the marker acts is not ended, and the marker sets no overrun bit. The new
+integration's readout then runs as usual.
 
 **Back-pressure.** ``res_ready`` may stay low for any time. The readout stalls when the FIFO is full and resumes with
 no beat lost or repeated. Back-pressure past the next marker causes an overrun as above.
@@ -296,14 +321,22 @@ later. Only the valid bit is reset, so a reset drops the beats in flight.
 Reset
 -----
 
-``rst_n`` is synchronous and must stay low for at least 8 cycles. It is captured with the sample word and acts as
-follows. In the first cycle in which ``rst_n`` is low at the port, ``t0``:
+``rst_n`` is synchronous and must stay low for at least 8 cycles. It is captured with the sample word. Cycles are
+counted from ``t0``, the first cycle in which ``rst_n`` is low at the port, and ``r``, the first cycle in which it is
+high again.
 
-- The link, result stream and snapshot stations are in reset from ``t0 + 1`` to one cycle after ``rst_n`` rises.
-  ``cfg_ready``, ``res_valid`` and ``snp_out_valid`` are low from ``t0 + 2`` until the logic leaves reset. A word or
-  beat transferred in cycle ``t0`` or ``t0 + 1`` is discarded.
-- The counters, the sweep, the power counters and the readout are in reset from ``t0 + 3`` to three cycles after
-  ``rst_n`` rises, and leave reset on the first sample with ``rst_n`` high.
+- The configuration link accepts no word from ``t0 + 2`` to ``r + 1``, where ``cfg_ready`` is low. It decodes every
+  word accepted up to ``t0 + 1`` and writes every grid and table data word among them, and its state is reset in
+  ``r + 1``. A packet still in progress then is discarded, and the first word accepted from ``r + 2`` on, the first
+  cycle in which ``cfg_ready`` can be high, is a header.
+- The result stream is in reset from ``t0 + 1`` to ``r``, and ``res_valid`` is low from ``t0 + 2`` to ``r + 1``. A
+  result beat transferred in ``t0`` or ``t0 + 1`` is an ordinary beat of an integration that the reset leaves
+  incomplete.
+- The snapshot stations are in reset from ``t0 + 1`` to ``r``. The beats at ``snp_in`` from ``t0 - 1`` to ``r`` are
+  dropped, ``snp_out_valid`` is low from ``t0 + 2`` to ``r + 3``, and the beat at ``snp_in`` in ``r + 1`` is the
+  first one passed.
+- The counters, the sweep, the power counters and the readout are in reset from ``t0 + 3`` to ``r + 2``, and leave
+  reset on the first sample with ``rst_n`` high.
 - Every clock gate is held open while the logic behind it is in reset, so 8 cycles clear every register and pipeline.
 
 A reset clears the sticky bits, the registers, the spacing history and the integration number. The tables are

@@ -1,7 +1,8 @@
 // Configuration decoder
 // Link words pass a two-entry skid buffer and a word register and are decoded in order into the RECIP register,
 // CLEAR and packet error pulses, and grid or table writes that are held on tbl_req until the readout takes them.
-// A waiting write stops the decoder, so the skid buffer fills and cfg_ready falls.
+// A waiting write stops the decoder, so the skid buffer fills and cfg_ready falls. In reset the link accepts no
+// word but decodes and writes every word it holds, and its state is cleared in the cycle after rst_n rises.
 module vcor_cfg (
     input  logic        clk,
     input  logic        rst_n,
@@ -18,7 +19,8 @@ module vcor_cfg (
     output logic [9:0]  tbl_addr,
     output logic [31:0] tbl_data,
     input  logic        tbl_ack,
-    output logic        tbl_partial
+    output logic        tbl_partial,
+    output logic        link_clear
 );
 
     localparam logic [1:0] OPCODE_REGISTER = 2'd1;
@@ -47,11 +49,22 @@ module vcor_cfg (
     logic        data_clk;
     logic        recip_load;
     logic        recip_clk;
+    logic        reset_seen_n;
+
+    // End of reset
+    // The words held at a reset are written first, and at most four take four cycles, well inside the
+    // shortest reset. The clear follows in the first cycle in which rst_n is high again.
+    always_ff @(posedge clk) begin
+        reset_seen_n <= rst_n;
+    end
+
+    assign link_clear = rst_n && !reset_seen_n;
 
     // Skid buffer
     vcor_cfg_skid u_skid (
         .clk       (clk),
         .rst_n     (rst_n),
+        .clear     (link_clear),
         .test_mode (test_mode),
         .in_data   (cfg_data),
         .in_valid  (cfg_valid),
@@ -68,7 +81,7 @@ module vcor_cfg (
     assign link_take = link_valid && (!word_valid || advance);
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (link_clear) begin
             word_valid <= 1'b0;
         end else if (link_take) begin
             word_valid <= 1'b1;
@@ -79,7 +92,7 @@ module vcor_cfg (
 
     clock_gate u_word_gate (
         .clk     (clk),
-        .en      (link_take || !rst_n),
+        .en      (link_take || link_clear),
         .test_en (test_mode),
         .gclk    (word_clk)
     );
@@ -109,7 +122,7 @@ module vcor_cfg (
 
     // Packet state
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (link_clear) begin
             in_packet <= 1'b0;
         end else if (advance) begin
             in_packet <= in_packet ? remaining != 12'd1 : header_opens;
@@ -118,7 +131,7 @@ module vcor_cfg (
 
     clock_gate u_decode_gate (
         .clk     (clk),
-        .en      (advance || !rst_n),
+        .en      (advance || link_clear),
         .test_en (test_mode),
         .gclk    (decode_clk)
     );
@@ -136,7 +149,7 @@ module vcor_cfg (
 
     // Pulses to the readout
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (link_clear) begin
             clear_sticky <= 3'd0;
             packet_error <= 1'b0;
             recip_load <= 1'b0;
@@ -149,7 +162,7 @@ module vcor_cfg (
 
     // Table write request
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (link_clear) begin
             tbl_req <= 1'b0;
         end else if (write_table) begin
             tbl_req <= 1'b1;
@@ -163,7 +176,7 @@ module vcor_cfg (
 
     clock_gate u_data_gate (
         .clk     (clk),
-        .en      (data_load || !rst_n),
+        .en      (data_load || link_clear),
         .test_en (test_mode),
         .gclk    (data_clk)
     );
@@ -179,13 +192,13 @@ module vcor_cfg (
     // RECIP
     clock_gate u_recip_gate (
         .clk     (clk),
-        .en      (recip_load || !rst_n),
+        .en      (recip_load || link_clear),
         .test_en (test_mode),
         .gclk    (recip_clk)
     );
 
     always_ff @(posedge recip_clk) begin
-        if (!rst_n) begin
+        if (link_clear) begin
             recip_mant <= 16'd0;
             recip_shift <= 6'd0;
         end else begin

@@ -1,7 +1,9 @@
 // Two-entry skid buffer of the configuration link, with cfg_ready from a flop
+// In reset it stops accepting but keeps and passes on the words it holds, and clear empties it at the end of the reset.
 module vcor_cfg_skid (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        clear,
     input  logic        test_mode,
     input  logic [31:0] in_data,
     input  logic        in_valid,
@@ -37,15 +39,20 @@ module vcor_cfg_skid (
         end
     end
 
-    // Ready is registered, so it looks at the occupancy after this cycle
+    // Occupancy register
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (clear) begin
             fill <= 2'd0;
-            in_ready <= 1'b0;
         end else begin
             fill <= fill_next;
-            in_ready <= fill_next != 2'd2;
         end
+    end
+
+    // Ready is registered, so it looks at the occupancy after this cycle
+    // It falls in the cycle after rst_n, and the buffer is cleared only once rst_n is high again, so every word
+    // that it accepts is passed on.
+    always_ff @(posedge clk) begin
+        in_ready <= rst_n && (clear || fill_next != 2'd2);
     end
 
     // Entry loads
@@ -54,14 +61,14 @@ module vcor_cfg_skid (
 
     clock_gate u_head_gate (
         .clk     (clk),
-        .en      (head_load || !rst_n),
+        .en      (head_load || clear),
         .test_en (test_mode),
         .gclk    (head_clk)
     );
 
     clock_gate u_second_gate (
         .clk     (clk),
-        .en      (second_load || !rst_n),
+        .en      (second_load || clear),
         .test_en (test_mode),
         .gclk    (second_clk)
     );

@@ -15,6 +15,7 @@ module vcor_norm #(
     input  logic [13:0]      in_tb,
     input  logic [TAG_W-1:0] in_tag,
     input  logic             grid_we,
+    input  logic             grid_clear,
     input  logic [9:0]       grid_addr,
     input  logic [31:0]      grid_wdata,
     output logic             out_valid,
@@ -80,9 +81,17 @@ module vcor_norm #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             valid <= '0;
-            write <= '0;
         end else begin
             valid <= {valid[LATENCY-1:1], in_valid};
+        end
+    end
+
+    // A grid write taken just before a reset still reaches its bank, so the write pipeline is cleared only
+    // with the link, after the reset has written every word that the link held.
+    always_ff @(posedge clk) begin
+        if (grid_clear) begin
+            write <= '0;
+        end else begin
             write <= {write[READ_STAGE-1:1], grid_we};
         end
     end

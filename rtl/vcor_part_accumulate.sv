@@ -2,7 +2,8 @@
 // A sweep in cycle c reads its counter's word from the current bank, the word is registered
 // in c+1, the swept count is added in c+2 and the sum is written back in c+3, a cycle in which
 // that bank has no sweep read. In a first frame the read is skipped and the count is written alone.
-// The readout reads the other bank one cycle after rd_en and registers the word one cycle later.
+// The readout reads the other bank one cycle after rd_en and registers the word one cycle later. A counter
+// that no sweep has written since that bank's last swap reads as 0.
 module vcor_part_accumulate #(
     parameter int SHORT_W = 12
 ) (
@@ -44,6 +45,10 @@ module vcor_part_accumulate #(
     logic [7:0]  readout_addr;
     logic        readout_returned;
     logic        readout_bank;
+    logic        readout_written;
+    logic        last_bank;
+    logic [8:0]  written;
+    logic [8:0]  readout_limit;
 
     assign sweep_read = sweep_active & ~sweep_first;
 
@@ -80,6 +85,25 @@ module vcor_part_accumulate #(
     always_ff @(posedge clk)
         sum <= old_value + swept_wide;
 
+    // Counters written since the swap
+    // The first frame after a swap writes counters 0, 1, 2 and on in turn. A marker before the frame ends hands
+    // the bank to the readout with the counters it did not reach still holding an older integration's sums, and
+    // each of them reads as a count of 0, since no sweep took a sample for it.
+    always_ff @(posedge clk)
+        if (!rst_n) begin
+            last_bank <= 1'b0;
+            written <= 9'd0;
+            readout_limit <= 9'd0;
+        end else begin
+            last_bank <= sweep_bank;
+            if (sweep_bank != last_bank)
+                readout_limit <= written;
+            if (sweep_active && sweep_first)
+                written <= {1'b0, sweep_index} + 9'd1;
+            else if (sweep_bank != last_bank)
+                written <= 9'd0;
+        end
+
     // Readout registers at the pins
     always_ff @(posedge clk)
         if (!rst_n) begin
@@ -93,11 +117,12 @@ module vcor_part_accumulate #(
     always_ff @(posedge clk) begin
         readout_addr <= rd_addr;
         readout_bank <= ~sweep_bank;
+        readout_written <= {1'b0, readout_addr} < readout_limit;
     end
 
     always_ff @(posedge clk)
         if (readout_returned)
-            rd_data <= bank_rdata[readout_bank];
+            rd_data <= readout_written ? bank_rdata[readout_bank] : '0;
 
     // Bank ports
     // The sweep never reads and writes one bank in the same cycle. A readout that meets a write of

@@ -2,7 +2,8 @@
 // The word is registered at the pins (S3), turned into per-receiver increments (S4) and added into
 // 64 counters of 32 bits, which are never gated. Receiver r is read and restarted r cycles after the
 // marker reaches S4, so each window spans the marker spacing exactly, and its two counts reach the
-// readout through a two-stage AND-OR select, one receiver per cycle.
+// readout through a two-stage AND-OR select, one receiver per cycle. A marker cancels the reads still
+// due for the one before it, whose readout it ends, but not their restarts.
 module vcor_power (
     input  logic         clk,
     input  logic         s2_rst_n,
@@ -28,6 +29,8 @@ module vcor_power (
 
     logic [RECEIVERS-1:1] restart_delay;
     logic [RECEIVERS-1:0] restart;
+    logic [RECEIVERS-1:1] read_delay;
+    logic [RECEIVERS-1:0] read;
     logic [RECEIVERS-1:0] capture;
 
     logic [RECEIVERS-1:0][31:0] magnitude_count;
@@ -64,16 +67,22 @@ module vcor_power (
         end
     end
 
-    // Read schedule
-    // Counter r restarts in cycle m + 4 + r and is captured for the readout one cycle earlier.
+    // Restart and read schedules
+    // Counter r restarts in cycle m + 4 + r and is captured for the readout one cycle earlier. At a spacing
+    // of 32 cycles or less the previous marker's reads would meet the new ones in the select, so the new
+    // marker drops them from the read schedule in the cycle in which it reaches S3.
     assign restart = {restart_delay, mark_s4};
-    assign capture = {restart[RECEIVERS-2:0], mark_s3};
+    assign read = {read_delay, mark_s4};
+    assign capture = {read[RECEIVERS-2:0] & {(RECEIVERS-1){!mark_s3}}, mark_s3};
 
     always_ff @(posedge clk) begin
-        if (!rst_s3_n)
+        if (!rst_s3_n) begin
             restart_delay <= '0;
-        else
+            read_delay <= '0;
+        end else begin
             restart_delay <= restart[RECEIVERS-2:0];
+            read_delay <= read[RECEIVERS-2:0] & {(RECEIVERS-1){!mark_s3}};
+        end
     end
 
     // Counters
@@ -134,13 +143,14 @@ module vcor_power (
     always_comb begin
         receiver_select = '0;
         for (int r = 0; r < RECEIVERS; r++) begin
-            receiver_select |= {5{restart[r]}} & 5'(r);
+            receiver_select |= {5{read[r]}} & 5'(r);
         end
     end
 
     // Output register, with the last increment added
+    // A read due in the cycle in which a new marker reaches S3 is dropped as well.
     always_ff @(posedge clk) begin
-        pw_valid <= |restart;
+        pw_valid <= |read && !mark_s3;
         pw_receiver <= receiver_select;
         pw_magnitude <= magnitude_select + {30'd0, magnitude_increment_select};
         pw_sign <= sign_select + {30'd0, sign_increment_select};

@@ -23,6 +23,7 @@ module vcor_readout (
     input  logic [31:0]  tbl_data,
     output logic         tbl_ack,
     input  logic         tbl_partial,
+    input  logic         tbl_clear,
     output logic [3:0]   rd_en,
     output logic [31:0]  rd_addr,
     input  logic [127:0] rd_data,
@@ -84,6 +85,9 @@ module vcor_readout (
     logic                  count_valid;
     logic                  power_phase;
     logic                  all_issued;
+    logic                  all_entered;
+    logic                  unfinished;
+    logic [3:0]            slot_gap;
     logic                  power_ready;
     logic                  beat_ready;
     logic                  room;
@@ -152,7 +156,7 @@ module vcor_readout (
         .rst_n        (rst_n),
         .test_mode    (test_mode),
         .mark         (mark),
-        .overrun      (running),
+        .overrun      (unfinished),
         .recip_mant   (recip_mant),
         .recip_shift  (recip_shift),
         .clear_sticky (clear_sticky),
@@ -212,14 +216,17 @@ module vcor_readout (
     // any latency of the threshold unit.
     assign power_phase = !power_index[6];
     assign all_issued = coefficient_index == COEFFICIENTS;
+    assign all_entered = all_issued && occupancy == fifo_fill;
+    assign unfinished = running && !all_entered;
     assign power_ready = power_index[5] ? ratio_count > {1'b0, power_index[4:0]} : sign_count > {1'b0, power_index[4:0]};
     assign beat_ready = power_phase ? power_ready : ratio_count[5];
     assign room = occupancy < FILL_W'(FIFO_DEPTH);
 
     // Grid write slot
-    // In a readout that began with an overrun, a waiting grid write takes one issue cycle. The bubble that it
+    // In a readout that began with an overrun, a waiting grid write takes one issue cycle in every 16 at most, so
+    // that a long grid packet lengthens that readout by at most a sixteenth. The bubble that it
     // leaves reaches vcor_norm's input CAPTURE + 1 cycles later, and the write is taken there.
-    assign slot_take = running && overrun_started && tbl_req && tbl_grid && slot_line == '0 && !all_issued;
+    assign slot_take = running && overrun_started && tbl_req && tbl_grid && slot_gap == 4'd0 && !all_issued;
 
     assign issue = running && !all_issued && beat_ready && room && !slot_take;
     assign issue_power = issue && power_phase;
@@ -250,11 +257,12 @@ module vcor_readout (
             sign_count <= 6'd0;
             read_line <= '0;
             slot_line <= '0;
+            slot_gap <= 4'd0;
             norm_select <= 4'd0;
             power_valid <= 1'b0;
         end else if (mark) begin
             running <= reported;
-            overrun_started <= running;
+            overrun_started <= unfinished;
             table_flag <= tbl_partial;
             epoch <= !epoch;
             power_index <= 7'd0;
@@ -263,11 +271,17 @@ module vcor_readout (
             sign_count <= 6'd0;
             read_line <= '0;
             slot_line <= '0;
+            slot_gap <= 4'd0;
             norm_select <= 4'd0;
             power_valid <= 1'b0;
         end else begin
-            if (all_issued && occupancy == fifo_fill) begin
+            if (all_entered) begin
                 running <= 1'b0;
+            end
+            if (slot_take) begin
+                slot_gap <= 4'd15;
+            end else if (slot_gap != 4'd0) begin
+                slot_gap <= slot_gap - 4'd1;
             end
             if (slot_line[CAPTURE] || tbl_ack) begin
                 table_flag <= 1'b1;
@@ -385,6 +399,7 @@ module vcor_readout (
         .in_tb      (norm_tb),
         .in_tag     (norm_tag),
         .grid_we    (grid_we),
+        .grid_clear (tbl_clear),
         .grid_addr  (tbl_addr),
         .grid_wdata (tbl_data),
         .out_valid  (out_valid),
@@ -395,10 +410,12 @@ module vcor_readout (
     // Table writes
     // A write waits while the readout still reads a table. In a readout that began with an overrun, a table
     // entry is written once the ratios are done and a grid point in its slot, and later beats carry the flag.
+    // While the link is in reset every write it still holds is taken at once, since no beat read then reaches
+    // the port.
     assign tables_busy = running && (!all_issued || read_line != '0 || norm_select != 4'd0 || slot_line != '0);
     assign ack_table = running && overrun_started && !tbl_grid && ratio_count[5];
     assign ack_slot = slot_line[CAPTURE+1] && tbl_grid;
-    assign tbl_ack = rst_stream_n && tbl_req && (!tables_busy || ack_table || ack_slot);
+    assign tbl_ack = tbl_req && (!rst_stream_n || !tables_busy || ack_table || ack_slot);
     assign grid_we = tbl_ack && tbl_grid;
     assign table_we = tbl_ack && !tbl_grid;
 

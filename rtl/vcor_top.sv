@@ -75,6 +75,7 @@ module vcor_top (
     logic [31:0]  tbl_data;
     logic         tbl_ack;
     logic         tbl_partial;
+    logic         link_clear;
 
     logic [255:0] snp_data_station1;
     logic         snp_valid_station1;
@@ -251,7 +252,8 @@ module vcor_top (
         .tbl_addr     (tbl_addr),
         .tbl_data     (tbl_data),
         .tbl_ack      (tbl_ack),
-        .tbl_partial  (tbl_partial)
+        .tbl_partial  (tbl_partial),
+        .link_clear   (link_clear)
     );
 
     // Readout and result stream
@@ -275,6 +277,7 @@ module vcor_top (
         .tbl_data     (tbl_data),
         .tbl_ack      (tbl_ack),
         .tbl_partial  (tbl_partial),
+        .tbl_clear    (link_clear),
         .rd_en        (rd_en),
         .rd_addr      (rd_addr),
         .rd_data      (rd_data),
