@@ -28,8 +28,8 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed databases and the last full sign-off run
 of each level, without running a flow stage; ``make check-handoff`` opens each one once (the GDS in KLayout, the flat
-netlist linked in OpenSTA, the LEF against the database, the SPEF on the flat netlist, the SDC read), and
-``make check-handoff-fail`` sees two bad inputs fail.
+netlist linked in OpenSTA, the LEF against the database, the SPEF on the flat netlist, each SDC read as another
+STA would read it), and ``make check-handoff-fail`` sees four bad inputs fail.
 
 ========================== ===================================================================================
 View                       Contents
@@ -41,12 +41,32 @@ View                       Contents
                            paths (``u_part0`` to ``u_part3``) that the flat timing and the SPEF use
 ``abstract/``              ``vcor_part.lef``, its pin order (``vcor_part_pins.csv``: edge, order, pin,
                            direction, layer, position, generated from the LEF), its budgets as an SDC per mode
-                           (``vcor_part.func.budgets.sdc``, ``vcor_part.shift.budgets.sdc``) and its Liberty at
-                           the slow, typical and fast corner
+                           (``vcor_part.func.budgets.sdc``, ``vcor_part.shift.budgets.sdc``, copies of the
+                           partition's constraints below) and its Liberty at the slow, typical and fast corner
 ``parasitics/``            the SPEF of each level at each corner, as sign-off extracted it (the kit has one set
                            of extraction rules, so the three corners' files are equal)
-``constraints/``           the SDC of each level and mode
+``constraints/``           the SDC of each level and mode (``vcor_part.func.sdc`` and so on), as plain SDC
 ========================== ===================================================================================
+
+The SDC files are not the project's own constraints. Those take each port's reference register from sign-off's SDC
+procedures, which they source from its installation, and from a variable that the reading session sets, so another
+STA would stop at the source line and lose every port budget. ``make handoff`` reads them instead in OpenROAD on
+each level's sign-off netlist with its slow-corner SPEF and the clock tree built (the partition and the SRAMs as
+blocks from their LEF, as in sign-off), and writes them back with ``write_sdc``. Each file then holds plain SDC
+commands alone: clocks and uncertainty, case analysis, drivers, loads, derates and every port's ``-max`` and
+``-min`` delay, which names the register clock pin nearest the mean clock arrival at the slow corner
+(``-reference_pin``). At the other corners that register's arrival stands in for the mean. Times are in ps and
+capacitances in fF, stated by a ``set_units`` line. ``write_sdc`` drops comments, so the reason of each timing
+exception is written again above it, and a short header names the tool, the project's SDC and the netlist and
+SPEF, with their checksums. The only exceptions are the case analysis of ``scan_en`` and ``test_mode`` (below).
+The top's file is read on the flat netlist linked as ``vcor_top``, and the partition's on the same netlist linked
+as ``vcor_part``.
+
+``make check-handoff`` reads each of the six SDC files (both levels and modes, and the two budget files) in a fresh
+folder with only ``sta`` on ``PATH``, at the slow and the fast corner, and fails on a command that is not SDC (a
+``source``, a Tcl variable or procedure, a path), on any warning, and on an input or output other than ``clk``
+without a ``-max`` and a ``-min`` delay. Its bad inputs are the project's own ``vcor_part.func.sdc``, which must
+fail at its source line, and the top's ``func`` file without the ``-min`` delay of ``cfg_valid``.
 
 A LEF and a Liberty model of ``vcor_top`` itself are not built yet; the chip's timing can use the flat netlist with
 the SPEF of both levels.

@@ -11,7 +11,8 @@
 #   HANDOFF_TOP_STAGE                          the top's final stage: 7_eco, the pin-budget ECO of release 1.1
 #                                              (6_final gives release 1.0's views)
 #   HANDOFF_PART_SIGNOFF, HANDOFF_TOP_SIGNOFF  each level's last full sign-off run (netlists, parasitics)
-#   HANDOFF_CONSTRAINTS                        the SDC of both levels
+#   HANDOFF_CONSTRAINTS                        the project's SDC of both levels, which the hand-off writes
+#                                              back as plain SDC
 
 HANDOFF_DIR          ?= build/handoff
 HANDOFF_WORK         ?= $(HANDOFF_DIR).work
@@ -70,11 +71,9 @@ $(HANDOFF_LEF): $(HANDOFF_PART_DIR)/vcor_part.lef
 $(HANDOFF_PINS): $(HANDOFF_LEF) scripts/handoff_pins.py
 	python3 scripts/handoff_pins.py --lef $< --macro vcor_part --out $@
 
-$(HANDOFF_BUDGETS) &: $(HANDOFF_PART_SIGNOFF)/layout/final.v $(HANDOFF_PART_SIGNOFF)/parasitics/SS.spef \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CONSTRAINTS)/vcor_part.$(mode).sdc) \
-    scripts/handoff_budgets.py scripts/handoff_budgets.tcl
-	python3 scripts/handoff_budgets.py --netlist $(word 1,$^) --spef $(word 2,$^) --constraints $(HANDOFF_CONSTRAINTS) \
-	  --out $(HANDOFF_DIR)/abstract --work $(HANDOFF_WORK) --modes $(HANDOFF_MODES)
+# The budgets are the partition's constraints view of each mode
+$(HANDOFF_DIR)/abstract/vcor_part.%.budgets.sdc: $(HANDOFF_DIR)/constraints/vcor_part.%.sdc
+	$(handoff_copy)
 
 $(HANDOFF_DIR)/abstract/vcor_part_%.lib: $(HANDOFF_PART_DIR)/vcor_part_%.lib
 	$(handoff_copy)
@@ -87,9 +86,24 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_rule,vcor_part,$(corner),$(HANDOFF_PART_SIGNOFF))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_rule,vcor_top,$(corner),$(HANDOFF_TOP_SIGNOFF))))
 
-# Constraints of each level and mode, as sign-off reads them
-$(HANDOFF_DIR)/constraints/%.sdc: $(HANDOFF_CONSTRAINTS)/%.sdc
-	$(handoff_copy)
+# Constraints of each level and mode as plain SDC: the project's SDC read in
+# OpenROAD on the level's sign-off netlist and slow-corner parasitics, with the
+# clock tree built, and written back, so that every port delay names the
+# register that the mean clock arrival chose and nothing is sourced. The
+# project's SDC itself sources sign-off's SDC procedures and reads a session
+# variable.
+HANDOFF_SDC_SCRIPTS := scripts/handoff_sdc.py scripts/handoff_sdc.tcl
+HANDOFF_SDC_WRITE = python3 scripts/handoff_sdc.py --mode $* --sdc $(word 1,$^) --netlist $(word 2,$^) \
+  --spef $(word 3,$^) --out $@ --work $(HANDOFF_WORK)/constraints
+
+$(HANDOFF_DIR)/constraints/vcor_part.%.sdc: $(HANDOFF_CONSTRAINTS)/vcor_part.%.sdc \
+    $(HANDOFF_PART_SIGNOFF)/layout/final.v $(HANDOFF_PART_SIGNOFF)/parasitics/SS.spef $(HANDOFF_SDC_SCRIPTS)
+	$(HANDOFF_SDC_WRITE) --design vcor_part --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+
+$(HANDOFF_DIR)/constraints/vcor_top.%.sdc: $(HANDOFF_CONSTRAINTS)/vcor_top.%.sdc \
+    $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef \
+    $(HANDOFF_PART_DIR)/vcor_part.lef $(HANDOFF_PART_DIR)/vcor_part_slow.lib $(HANDOFF_SDC_SCRIPTS)
+	$(HANDOFF_SDC_WRITE) --design vcor_top --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(word 4,$^) --lib $(word 5,$^)
 
 HANDOFF_CHECK := python3 scripts/check_handoff.py --handoff $(HANDOFF_DIR) --part-dir $(HANDOFF_PART_DIR) \
   --top-dir $(HANDOFF_TOP_DIR) --top-stage $(HANDOFF_TOP_STAGE) --part-signoff $(HANDOFF_PART_SIGNOFF) --jobs $(HANDOFF_JOBS)
@@ -98,7 +112,9 @@ check-handoff:
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/check
 
 # Bad inputs: a flat netlist whose partition module is missing (tests/cases),
-# and the hand-off's LEF with the pin rd_en taken out
+# the hand-off's LEF with the pin rd_en taken out, the project's own
+# partition SDC in place of the hand-off's (it sources sign-off's script),
+# and the hand-off's top SDC with the hold budget of cfg_valid taken out
 HANDOFF_FAIL := $(HANDOFF_WORK)/fail
 check-handoff-fail:
 	@mkdir -p $(HANDOFF_FAIL)
@@ -121,4 +137,29 @@ check-handoff-fail:
 	    | cut -c1-200)"; \
 	else \
 	  echo "FAIL LEF without rd_en did not fail as expected (status $$status); see $(HANDOFF_FAIL)/lef.log"; exit 1; \
+	fi
+	@$(HANDOFF_CHECK) --work $(HANDOFF_FAIL)/sdc_source --only constraints \
+	  --sdc constraints/vcor_part.func.sdc=$(HANDOFF_CONSTRAINTS)/vcor_part.func.sdc \
+	  > $(HANDOFF_FAIL)/sdc_source.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL constraints: .*vcor_part.func.sdc is not plain SDC.*: source /opt/signoff' \
+	    $(HANDOFF_FAIL)/sdc_source.log; then \
+	  echo "PASS project SDC fails as expected: $$(grep -m1 '^FAIL constraints' $(HANDOFF_FAIL)/sdc_source.log \
+	    | cut -c1-200)"; \
+	else \
+	  echo "FAIL project SDC did not fail as expected (status $$status); see $(HANDOFF_FAIL)/sdc_source.log"; exit 1; \
+	fi
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  out, count = re.subn(r"^set_input_delay .* -min .*\[get_ports \{cfg_valid\}\]\n", "", text, flags=re.M); \
+	  sys.exit("no -min delay on cfg_valid in " + sys.argv[1]) if count != 1 else open(sys.argv[2], "w").write(out)' \
+	  $(HANDOFF_DIR)/constraints/vcor_top.func.sdc $(HANDOFF_FAIL)/vcor_top_no_cfg_valid_min.sdc
+	@$(HANDOFF_CHECK) --work $(HANDOFF_FAIL)/sdc_budget --only constraints \
+	  --sdc constraints/vcor_top.func.sdc=$(HANDOFF_FAIL)/vcor_top_no_cfg_valid_min.sdc \
+	  > $(HANDOFF_FAIL)/sdc_budget.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL constraints: .*missing, first: no input delay -min (rise) on cfg_valid' \
+	    $(HANDOFF_FAIL)/sdc_budget.log; then \
+	  echo "PASS top SDC without the -min delay of cfg_valid fails as expected: $$(grep -m1 '^FAIL constraints' \
+	    $(HANDOFF_FAIL)/sdc_budget.log | cut -c1-200)"; \
+	else \
+	  echo "FAIL top SDC without the -min delay of cfg_valid did not fail as expected (status $$status); see \
+	    $(HANDOFF_FAIL)/sdc_budget.log"; exit 1; \
 	fi

@@ -2,7 +2,7 @@
 """Opens each hand-off view once and prints one PASS or FAIL line for it.
 
     check_handoff.py --handoff DIR --part-dir DIR --top-dir DIR --part-signoff DIR --work DIR [--only VIEW ...]
-                     [--netlist FILE] [--lef FILE]
+                     [--netlist FILE] [--lef FILE] [--sdc NAME=FILE ...]
 
   gds          KLayout: one top cell, vcor_top; vcor_part in it; every master of both levels' final DEF present with
                as many instances as the DEF places; no empty cell but the memories; no shape twice in a master
@@ -10,23 +10,30 @@
                the top and of each partition copy as in the two final netlists (6_final.v)
   abstract     OpenROAD on the partition's final database: the LEF's pins, directions and shapes against the
                database's, the pin order table against the database's pin shapes, each Liberty's pins; the budget
-               SDC of each mode read in OpenSTA, every port budgeted, and the same budgets as the partition's
-               sign-off run read (PART_SIGNOFF/timing/MODE/SS/effective.sdc)
+               SDC of each mode with every port budgeted, and the same budgets as the partition's sign-off run read
+               (PART_SIGNOFF/timing/MODE/SS/effective.sdc)
   parasitics   OpenSTA at each corner: the top's SPEF and the partition's for each copy read on the flat netlist,
                with every loaded driver annotated
-  constraints  OpenSTA: the SDC of each level and mode read on its netlist with no warning
+  constraints  every SDC of the hand-off (both levels and modes, and the partition's budgets) as another STA reads
+               it: plain SDC commands on objects only (no source, Tcl variable, procedure or path), then read in
+               OpenSTA at the slow and fast corner on the flat netlist linked at its level, in a fresh folder with
+               only the tool on PATH and no project setting. No warning, no Tcl variable or procedure left behind,
+               a comment above every timing exception, every input and output but the clock with a -max and a
+               -min delay, and, where the hand-off holds the level's parasitics, every delay from a reference pin.
 
---netlist and --lef take another file in place of the hand-off's, to see the check fail on a bad input. The exit
-status is 1 when a view fails, and a view fails when a file is missing, a tool stops or warns, or a report has a
-line that the check cannot read.
+--netlist, --lef and --sdc take another file in place of the hand-off's, to see the check fail on a bad input. The
+exit status is 1 when a view fails, and a view fails when a file is missing, a tool stops or warns, or a report has
+a line that the check cannot read.
 """
 
 import argparse
 import csv
 import json
 import re
+import shutil
 import subprocess
 import sys
+import tempfile
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -36,6 +43,7 @@ from handoff_pins import EDGES  # noqa: E402
 
 VIEWS = ["gds", "netlist", "abstract", "parasitics", "constraints"]
 CORNERS = ["slow", "typical", "fast"]
+SDC_CORNERS = ["slow", "fast"]
 MODES = ["func", "shift"]
 LEVELS = ["vcor_part", "vcor_top"]
 MEMORY = re.compile(r"fakeram7_.*")
@@ -375,19 +383,6 @@ foreach {{corner library lib}} {libs} {{
 puts "ABSTRACT DONE"
 """
 
-SDC_TCL = """\
-fconfigure stdout -buffering line
-suppress_msg 1212
-foreach lib {libs} {{ read_liberty $lib }}
-read_verilog {netlist}
-link_design {design}
-set ::clock_tree_built 1
-cd {root}
-source {sdc}
-puts "SDC READ"
-"""
-
-
 def box_um(words, unit):
     return tuple(round(int(word) / unit, 4) for word in words)
 
@@ -491,7 +486,7 @@ def check_abstract(args, abstract_text):
     counts = ", ".join(f"{edge} {sum(row[0] == edge for row in listed.values())}" for edge in EDGES
                        if any(row[0] == edge for row in listed.values()))
     return (f"vcor_part.lef {len(database)} pins as in 6_final.odb, pin order {len(listed)} signal pins ({counts}), "
-            f"Liberty {' '.join(CORNERS)} with those pins, budgets {' '.join(MODES)} read and as signed off")
+            f"Liberty {' '.join(CORNERS)} with those pins, budgets {' '.join(MODES)} as signed off")
 
 
 DELAY = re.compile(r"^set_(input|output)_delay\s+(-?[\d.]+)\s.*-(max|min)\b.*\[get_ports \{(\S+?)\}\]\s*$")
@@ -502,7 +497,7 @@ def sdc_delays(path):
     delays = {}
     period = None
     known = ("create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_load", "set_driving_cell",
-             "set_case_analysis", "set_timing_derate", "current_design", "set_multicycle_path")
+             "set_case_analysis", "set_timing_derate", "current_design", "set_multicycle_path", "set_units")
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
@@ -541,15 +536,300 @@ def abstract_session(args):
                 args.timeout, "ABSTRACT DONE")
 
 
-def sdc_session(args, name, design, sdc):
-    work = Path(args.work)
+# ---------------------------------------------------------------------------------------------------------------------
+# Constraints, read as chip integration reads them: plain SDC in a fresh folder and a clean environment
+
+SDC_COMMANDS = {
+    "current_design", "set_units", "create_clock", "create_generated_clock", "set_clock_uncertainty",
+    "set_clock_latency", "set_clock_transition", "set_propagated_clock", "set_clock_groups", "set_clock_sense",
+    "set_input_delay", "set_output_delay", "set_driving_cell", "set_input_transition", "set_load",
+    "set_case_analysis", "set_timing_derate", "set_false_path", "set_multicycle_path", "set_max_delay",
+    "set_min_delay", "set_disable_timing", "set_max_transition", "set_max_capacitance", "set_max_fanout",
+    "set_logic_zero", "set_logic_one", "set_logic_dc", "set_data_check", "set_sense", "group_path",
+    "set_min_pulse_width", "set_max_area", "set_operating_conditions", "set_wire_load_model"}
+OBJECT_COMMANDS = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells", "get_lib_pins",
+                   "all_inputs", "all_outputs", "all_clocks", "all_registers"}
+
+
+def handoff_sdcs(args):
+    """{name in the hand-off: (level, mode, file)}, with --sdc NAME=FILE in place of the hand-off's file."""
+    files = {f"constraints/{level}.{mode}.sdc": (level, mode) for level in LEVELS for mode in MODES}
+    files.update({f"abstract/vcor_part.{mode}.budgets.sdc": ("vcor_part", mode) for mode in MODES})
+    swapped = {}
+    for entry in args.sdc or []:
+        name, _, path = entry.partition("=")
+        if name not in files or not path:
+            raise SystemExit(f"--sdc {entry}: expected NAME=FILE with NAME one of {', '.join(files)}")
+        swapped[name] = path
+    return {name: (level, mode, Path(swapped.get(name) or Path(args.handoff) / name))
+            for name, (level, mode) in files.items()}
+
+
+def closing(text, start):
+    """Index of the bracket that closes the one at start, skipping braced words."""
+    depth = braces = 0
+    for index in range(start, len(text)):
+        char = text[index]
+        if braces:
+            braces += {"{": 1, "}": -1}.get(char, 0)
+        elif char == "{":
+            braces = 1
+        elif char == "[":
+            depth += 1
+        elif char == "]":
+            depth -= 1
+            if not depth:
+                return index
+    return None
+
+
+def plain_words(text, problems, where):
+    """Words of one command, with no substitution but object queries; each departure is a problem."""
+    words, word, index = [], "", 0
+    while index < len(text):
+        char = text[index]
+        if char == "{" and not word:
+            depth, end = 0, index
+            for end in range(index, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                if not depth:
+                    break
+            if depth:
+                problems.append(f"{where}: unbalanced braces")
+                return words
+            word = text[index:end + 1]
+            index = end + 1
+            continue
+        if char == "[":
+            end = closing(text, index)
+            if end is None:
+                problems.append(f"{where}: unbalanced brackets")
+                return words
+            inner = plain_words(text[index + 1:end], problems, where)
+            if not inner or inner[0] not in OBJECT_COMMANDS:
+                problems.append(f"{where}: [{inner[0] if inner else ''} ...] is not an object query")
+            word += text[index:end + 1]
+            index = end + 1
+            continue
+        if char == "$":
+            problems.append(f"{where}: a Tcl variable ({text[index:].split()[0]})")
+        elif char in ';"\\':
+            problems.append(f"{where}: {char!r} outside braces")
+        if char.isspace():
+            if word:
+                words.append(word)
+            word = ""
+        else:
+            word += char
+        index += 1
+    if word:
+        words.append(word)
+    return words
+
+
+def plain_sdc(path):
+    """The commands of an SDC as (line, words); anything but plain SDC commands on objects is a miss."""
+    commands, problems = [], []
+    pending, start = "", 0
+    for number, line in enumerate(Path(path).read_text(errors="replace").splitlines(), 1):
+        if not pending and (not line.strip() or line.lstrip().startswith("#")):
+            continue
+        pending, start = pending + line, start or number
+        if pending.endswith("\\"):
+            pending = pending[:-1] + " "
+            continue
+        if pending.count("{") > pending.count("}") or pending.count("[") > pending.count("]"):
+            pending += "\n"
+            continue
+        where = f"line {start}"
+        words = plain_words(pending.replace("\n", " "), problems, where)
+        pending, start = "", 0
+        if not words:
+            continue
+        if words[0] == "source":
+            problems.append(f"{where}: source {' '.join(words[1:])}")
+            continue
+        if words[0] not in SDC_COMMANDS:
+            problems.append(f"{where}: {words[0]} is not an SDC command")
+        for word in words:
+            if word.strip("{}").startswith("/") or str(ROOT) in word:
+                problems.append(f"{where}: names the path {word}")
+        commands.append((start, words))
+    if pending:
+        problems.append(f"line {start}: the command does not end")
+    if problems:
+        problems.sort(key=lambda problem: ": source " not in problem)
+        raise Miss(f"{path.name} is not plain SDC, {len(problems)} problems: " + "; ".join(problems[:4]))
+    return commands
+
+
+EXCEPTIONS = ("set_case_analysis", "set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay",
+              "set_disable_timing", "set_clock_groups", "set_clock_sense", "set_sense", "set_logic_zero",
+              "set_logic_one", "set_logic_dc", "set_data_check")
+
+
+def unexplained(path):
+    """Line numbers of timing exceptions with no comment above them or above their run of exceptions."""
+    found, explained = [], False
+    for number, line in enumerate(Path(path).read_text(errors="replace").splitlines(), 1):
+        if line.startswith(EXCEPTIONS):
+            if not explained:
+                found.append(number)
+            continue
+        explained = line.startswith("#") and not line.startswith("##")
+    return found
+
+
+def object_names(word):
+    """Names in [get_ports {a b}] or [get_ports a]."""
+    inner = word[1:-1].split(None, 1)
+    if len(inner) < 2:
+        return []
+    return [name for name in inner[1].replace("{", " ").replace("}", " ").split() if not name.startswith("-")]
+
+
+def port_delays(path, commands):
+    """{(kind, port): {(side, edge)}} of the SDC's port delays, and how many of them name a reference pin."""
+    covered, referenced, total = {}, 0, 0
+    for number, words in commands:
+        if words[0] not in ("set_input_delay", "set_output_delay"):
+            continue
+        kind = words[0].split("_")[1]
+        flags, positional, index = set(), [], 1
+        while index < len(words):
+            if words[index] in ("-clock", "-reference_pin"):
+                flags.add(words[index])
+                index += 1
+            elif words[index].startswith("-") and not re.fullmatch(r"-[\d.]+", words[index]):
+                flags.add(words[index])
+            else:
+                positional.append(words[index])
+            index += 1
+        try:
+            float(positional[0])
+        except (IndexError, ValueError):
+            raise Miss(f"{path.name}:{number}: cannot read the delay of {' '.join(words)}")
+        if len(positional) != 2 or not positional[1].startswith("[get_ports"):
+            raise Miss(f"{path.name}:{number}: a delay on something other than ports: {' '.join(words)}")
+        if "-clock" not in flags:
+            raise Miss(f"{path.name}:{number}: a port delay with no clock: {' '.join(words)}")
+        sides = [side for side in ("min", "max") if f"-{side}" in flags] or ["min", "max"]
+        edges = [edge for edge in ("rise", "fall") if f"-{edge}" in flags] or ["rise", "fall"]
+        for port in object_names(positional[1]):
+            covered.setdefault((kind, port), set()).update((side, edge) for side in sides for edge in edges)
+        total += 1
+        referenced += "-reference_pin" in flags
+    return covered, referenced, total
+
+
+SANDBOX_TCL = """\
+fconfigure stdout -buffering line
+suppress_msg 1212
+foreach lib {libs} {{ read_liberty $lib }}
+unsuppress_msg 1212
+read_verilog {netlist}
+link_design {design}
+
+# Nothing sourced, and no Tcl variable, procedure or namespace left behind
+rename source ::checked_source
+proc source {{args}} {{ error "source in an SDC: $args" }}
+set before [list {{}} [info procs ::*] [namespace children ::]]
+lset before 0 [info globals]
+read_sdc {sdc}
+puts "SDC READ"
+foreach name [info globals] {{ if {{$name ni [lindex $before 0]}} {{ puts "TCL variable $name" }} }}
+foreach name [info procs ::*] {{ if {{$name ni [lindex $before 1]}} {{ puts "TCL procedure $name" }} }}
+foreach name [namespace children ::] {{ if {{$name ni [lindex $before 2]}} {{ puts "TCL namespace $name" }} }}
+
+check_setup -no_input_delay -no_output_delay -no_clock -multiple_clock -loops -generated_clocks
+foreach port [all_inputs] {{ puts "PORT input [get_full_name $port]" }}
+foreach port [all_outputs] {{ puts "PORT output [get_full_name $port]" }}
+foreach clock [all_clocks] {{
+    foreach pin [get_property $clock sources] {{ puts "CLOCK_PORT [get_full_name $pin]" }}
+}}
+puts "CONSTRAINTS DONE"
+"""
+
+
+def sandbox_session(args, name, design, sdc, corner):
+    """One SDC read in sta in a fresh folder, with only the tool on PATH and no project setting."""
+    work = Path(args.work).resolve()
     netlist = need(args.netlist or Path(args.handoff) / "netlist" / "vcor_top.v", "flat netlist")
-    libs = kit_libraries("slow", work / "lib" / "slow")
-    script = work / f"sdc_{name}.tcl"
-    script.write_text(SDC_TCL.format(libs=tcl_list(libs), netlist=tcl_word(netlist), design=design,
-                                     root=tcl_word(ROOT), sdc=tcl_word(need(sdc, "SDC"))))
-    return tool(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)], work / f"sdc_{name}.log",
-                args.timeout, "SDC READ")
+    sdc = need(sdc, "SDC")
+    libs = kit_libraries(corner, work / "lib" / corner)
+    log = work / f"sdc_{name.replace('/', '_')}_{corner}.log"
+    sta = shutil.which("sta")
+    if not sta:
+        raise Miss("sta is not on PATH")
+    with tempfile.TemporaryDirectory(prefix="handoff_sdc_") as folder:
+        shutil.copyfile(sdc, Path(folder) / sdc.name)
+        script = Path(folder) / "read.tcl"
+        script.write_text(SANDBOX_TCL.format(libs=tcl_list(libs), netlist=tcl_word(netlist), design=design,
+                                             sdc=tcl_word(sdc.name)))
+        command = [sta, "-no_init", "-no_splash", "-threads", "1", "-exit", script.name]
+        with open(log, "w") as handle:
+            handle.write(f"# in {folder}: {' '.join(command)}\n")
+            handle.flush()
+            try:
+                result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout,
+                                        cwd=folder, env={"PATH": str(Path(sta).parent), "HOME": folder})
+            except subprocess.TimeoutExpired:
+                raise Miss(f"sta timed out after {args.timeout} s; see {log}")
+    text = log.read_text(errors="replace")
+    if result.returncode != 0 or "CONSTRAINTS DONE" not in text:
+        errors = [line for line in text.splitlines() if WARNING.match(line)]
+        raise Miss(f"sta stopped (status {result.returncode}) at {corner}"
+                   + (f", first of {len(errors)} errors and warnings: {errors[0]}" if errors else "") + f"; see {log}")
+    return {"log": log, "text": text}
+
+
+def check_constraints(args, files, results):
+    problems, figures = [], []
+    for name, (level, mode, path) in files.items():
+        texts = {}
+        for corner in SDC_CORNERS:
+            outcome, session = results[f"sdc {name} {corner}"]
+            if outcome != "ok":
+                problems.append(f"{name}: {session}")
+                continue
+            texts[corner] = session["text"]
+            leftovers = [line for line in session["text"].splitlines()
+                         if WARNING.match(line) or line.startswith("TCL ")]
+            if leftovers:
+                problems.append(f"{name}: {len(leftovers)} errors, warnings or Tcl leftovers at {corner}, first: "
+                                f"{leftovers[0]}; see {session['log']}")
+        try:
+            commands = plain_sdc(need(path, "SDC"))
+            if not any(words[0] == "create_clock" for _, words in commands):
+                raise Miss(f"{path.name} creates no clock")
+            covered, referenced, total = port_delays(path, commands)
+        except Miss as problem:
+            problems.append(f"{name}: {problem}")
+            continue
+        bare = unexplained(path)
+        if bare:
+            problems.append(f"{name}: {len(bare)} timing exceptions without a reason above them, first at line "
+                            f"{bare[0]}")
+        if not texts:
+            continue
+        text = next(iter(texts.values()))
+        clocks = {words[0] for words in tagged(text, "CLOCK_PORT")}
+        ports = [(words[0], words[1]) for words in tagged(text, "PORT") if words[1] not in clocks]
+        missing = [f"{kind} delay -{side} ({edge}) on {port}" for kind, port in ports for side in ("max", "min")
+                   for edge in ("rise", "fall") if (side, edge) not in covered.get((kind, port), set())]
+        if missing:
+            problems.append(f"{name}: {len(missing)} port budgets missing, first: no {missing[0]}")
+        if (Path(args.handoff) / "parasitics" / f"{level}_slow.spef").is_file() and referenced != total:
+            problems.append(f"{name}: {total - referenced} of {total} port delays count from the ideal clock, though "
+                            f"the hand-off holds {level}'s parasitics")
+        origin = ("reference pin" if referenced == total else "ideal clock" if not referenced
+                  else f"{referenced} of {total} from a reference pin")
+        figures.append(f"{path.name} {len(ports)} ports, {total} delays ({origin})")
+    if problems:
+        raise Miss("; ".join(problems[:6]) + (f" (and {len(problems) - 6} more)" if len(problems) > 6 else ""))
+    return (f"{len(files)} SDC files plain, read in a fresh folder and a clean environment at "
+            f"{' and '.join(SDC_CORNERS)} on the flat netlist without a warning, every exception under its reason, "
+            f"every port but the clock with -max and -min delays: {', '.join(figures)}")
 
 
 # ---------------------------------------------------------------------------------------------------------------------
@@ -569,6 +849,8 @@ def main():
     parser.add_argument("--only", nargs="+", choices=VIEWS, default=VIEWS)
     parser.add_argument("--netlist", help="a flat netlist in place of the hand-off's")
     parser.add_argument("--lef", help="a partition LEF in place of the hand-off's")
+    parser.add_argument("--sdc", nargs="+", metavar="NAME=FILE",
+                        help="an SDC in place of the hand-off's NAME (constraints/vcor_part.func.sdc, ...)")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -580,6 +862,13 @@ def main():
             parser.error(f"--{option.replace('_', '-')} is needed")
     Path(args.work).mkdir(parents=True, exist_ok=True)
 
+    # The mended Liberty copies are written once here, so that the sessions only read them
+    for corner in CORNERS:
+        try:
+            kit_libraries(corner, Path(args.work) / "lib" / corner)
+        except CannotRun:
+            pass
+
     # Tool sessions, at most JOBS at a time
     sessions = {}
     if "netlist" in args.only or "parasitics" in args.only:
@@ -587,14 +876,11 @@ def main():
             sessions[f"flat {corner}"] = (flat_session, args, corner, "parasitics" in args.only)
     if "abstract" in args.only:
         sessions["abstract"] = (abstract_session, args)
-        for mode in MODES:
-            sessions[f"budgets {mode}"] = (sdc_session, args, f"budgets_{mode}", "vcor_part",
-                                           Path(args.handoff) / "abstract" / f"vcor_part.{mode}.budgets.sdc")
+    sdc_files = handoff_sdcs(args)
     if "constraints" in args.only:
-        for level in LEVELS:
-            for mode in MODES:
-                sessions[f"sdc {level} {mode}"] = (sdc_session, args, f"{level}_{mode}", level,
-                                                   Path(args.handoff) / "constraints" / f"{level}.{mode}.sdc")
+        for name, (level, mode, path) in sdc_files.items():
+            for corner in SDC_CORNERS:
+                sessions[f"sdc {name} {corner}"] = (sandbox_session, args, name, level, path, corner)
     if "gds" in args.only:
         sessions["gds"] = (check_gds, args)
 
@@ -630,13 +916,9 @@ def main():
         elif view == "parasitics":
             lines.append(judged(view, lambda: check_parasitics(args, flat_texts()), flat))
         elif view == "abstract":
-            needed = ["abstract"] + [f"budgets {mode}" for mode in MODES]
-            lines.append(judged(view, lambda: check_abstract(args, results["abstract"][1]), needed))
+            lines.append(judged(view, lambda: check_abstract(args, results["abstract"][1]), ["abstract"]))
         elif view == "constraints":
-            files = [f"{level}.{mode}" for level in LEVELS for mode in MODES]
-            needed = [f"sdc {name.replace('.', ' ')}" for name in files]
-            lines.append(judged(view, lambda: f"{len(files)} SDC files ({', '.join(files)}) read on the flat netlist "
-                                              f"without a warning", needed))
+            lines.append(judged(view, lambda: check_constraints(args, sdc_files, results), []))
     for line in lines:
         print(line)
     failed = sum(line.startswith("FAIL") for line in lines)
