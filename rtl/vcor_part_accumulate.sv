@@ -86,9 +86,9 @@ module vcor_part_accumulate #(
         sum <= old_value + swept_wide;
 
     // Counters written since the swap
-    // The first frame after a swap writes counters 0, 1, 2 and on in turn. A marker before the frame ends hands
-    // the bank to the readout with the counters it did not reach still holding an older integration's sums, and
-    // each of them reads as a count of 0, since no sweep took a sample for it.
+    // The first frame after a swap writes counters 0, 1, 2 and on in turn, counter 0 in the swap's own cycle. A
+    // marker before the frame ends hands the bank to the readout with the counters it did not reach still holding
+    // an older integration's sums, and each of them reads as a count of 0, since no sweep took a sample for it.
     always_ff @(posedge clk)
         if (!rst_n) begin
             last_bank <= 1'b0;
@@ -100,8 +100,6 @@ module vcor_part_accumulate #(
                 readout_limit <= written;
             if (sweep_active && sweep_first)
                 written <= {1'b0, sweep_index} + 9'd1;
-            else if (sweep_bank != last_bank)
-                written <= 9'd0;
         end
 
     // Readout registers at the pins

@@ -103,6 +103,8 @@ module vcor_power (
     // Select stage 1: one receiver of each group of eight
     // The count is taken without its last increment, which is carried beside it, to keep the
     // counter's adder out of the select path. Group registers are zero in every cycle without a read.
+    // At a spacing of one cycle the read meets the previous marker's restart, and the window is that
+    // cycle's increment alone.
     always_comb begin
         for (int g = 0; g < GROUPS; g++) begin
             group_magnitude_select[g] = '0;
@@ -110,8 +112,8 @@ module vcor_power (
             group_magnitude_increment_select[g] = '0;
             group_sign_increment_select[g] = '0;
             for (int i = 0; i < GROUP_SIZE; i++) begin
-                group_magnitude_select[g] |= {32{capture[GROUP_SIZE*g+i]}} & magnitude_count[GROUP_SIZE*g+i];
-                group_sign_select[g] |= {32{capture[GROUP_SIZE*g+i]}} & sign_count[GROUP_SIZE*g+i];
+                group_magnitude_select[g] |= {32{capture[GROUP_SIZE*g+i] && !restart[GROUP_SIZE*g+i]}} & magnitude_count[GROUP_SIZE*g+i];
+                group_sign_select[g] |= {32{capture[GROUP_SIZE*g+i] && !restart[GROUP_SIZE*g+i]}} & sign_count[GROUP_SIZE*g+i];
                 group_magnitude_increment_select[g] |= {2{capture[GROUP_SIZE*g+i]}} & magnitude_increment[GROUP_SIZE*g+i];
                 group_sign_increment_select[g] |= {2{capture[GROUP_SIZE*g+i]}} & sign_increment[GROUP_SIZE*g+i];
             end
