@@ -62,9 +62,9 @@
       "+test=overrun +seed=1",
       "+test=tables +seed=1",
       "+test=saturate +seed=1",
-      "+test=reset +seed=2",
-      "+test=handshake +seed=2",
-      "+test=overrun +seed=2",
+      "+test=reset,link_reset +seed=2",
+      "+test=handshake,short_power,short_sweep +seed=2",
+      "+test=overrun,overrun_edge,overrun_load +seed=2",
       "+test=arith +seed=1"
     ]
   },

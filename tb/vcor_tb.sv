@@ -31,9 +31,28 @@ module vcor_tb;
     // the reference waits for the last power window (receiver 31) before it predicts the beats
     localparam int PREDICT_DELAY = 32;
 
-    // The result FIFO is taken to hold fewer beats than this. It decides whether a marker must find an unfinished
-    // readout, because the beats that already entered the FIFO are kept.
-    localparam int FIFO_BOUND = 256;
+    // A marker acts on the readout this many cycles after it is at the port. The result FIFO and the output register
+    // hold this many beats, and a beat that enters the FIFO in cycle c is at the port in c + 1 at the earliest.
+    localparam int MARKER_ACTS = 3;
+    localparam int FIFO_BEATS = 17;
+
+    // a beat is issued at most 14 cycles before it enters the FIFO, and leaves it within 18 cycles with res_ready high
+    localparam int ISSUE_SPAN = 14 + FIFO_BEATS + 1;
+
+    // outcomes of a marker for the readout before it
+    localparam int OVERRUN_NONE = 0;
+    localparam int OVERRUN_SURE = 1;
+    localparam int OVERRUN_UNKNOWN = 2;
+    localparam int OVERRUN_PENDING = 3;
+
+    // a counter left unswept for longer than this has no defined count
+    localparam int UNSWEPT_LIMIT = 1023;
+
+    // grid writes accepted this close to a marker may still land in a readout that begins with an overrun
+    localparam int GRID_MARGIN = 64;
+
+    // wrong values shown one by one for each integration
+    localparam int WRONG_SHOWN = 4;
 
     localparam int READOUT_LIMIT = 1200;
     localparam int HISTORY_WORDS = 4096;
@@ -149,6 +168,9 @@ module vcor_tb;
     bit [31:0] magnitude_half = '0;
     bit [31:0] magnitude_most = '0;
     bit [31:0] magnitude_always = '0;
+    bit [31:0] magnitude_graded = '0;
+    int        magnitude_level[RECEIVERS];
+    int        graded_receivers = RECEIVERS;
     bit [31:0] probe_mask = '0;
     longint    burst_start = -1;
     int        burst_length[RECEIVERS];
@@ -176,6 +198,7 @@ module vcor_tb;
         magnitude_half = '0;
         magnitude_most = '0;
         magnitude_always = '0;
+        magnitude_graded = '0;
         for (int r = 0; r < RECEIVERS; r++) begin
             common_quarter[r] = (common_class[r] == 1);
             common_half[r] = (common_class[r] == 2);
@@ -184,6 +207,7 @@ module vcor_tb;
             magnitude_half[r] = (magnitude_class[r] == 1);
             magnitude_most[r] = (magnitude_class[r] == 2);
             magnitude_always[r] = (magnitude_class[r] == 3);
+            magnitude_graded[r] = (magnitude_class[r] == 5);
         end
     endfunction
 
@@ -219,6 +243,13 @@ module vcor_tb;
         second = rnd();
         magnitude = (first & second & magnitude_quarter) | (first & magnitude_half)
                   | ((first | second) & magnitude_most) | magnitude_always;
+
+        // Class 5: magnitude set with probability magnitude_level / 64. The loop runs to a variable so that Verilator
+        // keeps it rolled.
+        if (magnitude_graded != 0)
+            for (int r = 0; r < graded_receivers; r++)
+                if (magnitude_graded[r])
+                    magnitude[r] = (rnd() % 64) < magnitude_level[r];
     endfunction
 
     function automatic void drive_samples();
@@ -444,7 +475,14 @@ module vcor_tb;
     int     recip_now = 0;
     int     recip_before = 0;
     longint recip_written = -100;
-    longint table_changed = -100;
+    longint grid_changed = -100;
+    longint entry_changed = -100;
+
+    // grid writes in the order the reference made them, for readouts that take writes while they run
+    int     grid_log_address[$];
+    int     grid_log_value[$];
+    int     grid_log_before[$];
+    longint grid_log_cycle[$];
 
     // link decoder of the reference
     int     link_word[$];
@@ -459,6 +497,7 @@ module vcor_tb;
     longint packet_last_high[$];
     int     words_accepted = 0;
     longint last_word_accepted = -1;
+    longint accept_cycle[$];
 
     // one record per reported integration
     bit     rec_active[RECORDS];
@@ -489,13 +528,26 @@ module vcor_tb;
     int     rec_overrun[RECORDS];
     bit     rec_cut[RECORDS];
     bit     rec_cut_full[RECORDS];
+    bit     rec_cut_free[RECORDS];
+    longint rec_cut_at[RECORDS];
+    bit     rec_overrun_fresh[RECORDS];
+    bit     rec_previous_complete[RECORDS];
+    int     rec_overrun_flagged[RECORDS];
+    int     rec_wrong[RECORDS];
+    int     rec_flag_wrong[RECORDS][4];
+    int     rec_log_marker[RECORDS];
+    bit     rec_grid_near[RECORDS];
+    bit     rec_progressive[RECORDS];
+    int     rec_log_start[RECORDS];
+    int     rec_log_next[RECORDS];
     int     rec_after_next[RECORDS];
     bit     rec_judge_previous[RECORDS];
     int     rec_previous_missing[RECORDS];
 
-    // back-pressure history, for overruns that find the FIFO full of the ended readout's own beats
+    // back-pressure history, for overruns that find the FIFO full of the ended readout's own beats, and whether
+    // the FIFO has been seen empty with res_ready high in every cycle since
     longint ready_low_run = 0;
-    int     fifo_kept = -1;
+    bit     flow_empty = 1'b0;
 
     logic [63:0] waiting_beat[$];
     longint      waiting_cycle[$];
@@ -534,7 +586,7 @@ module vcor_tb;
 
     function automatic bit readout_busy();
         for (int s = 0; s < RECORDS; s++)
-            if (rec_active[s] && !rec_done[s] && !rec_cut[s] && rec_overrun[s] != 1)
+            if (rec_active[s] && !rec_done[s] && !rec_cut[s] && rec_overrun[s] != OVERRUN_SURE)
                 return 1'b1;
         return 1'b0;
     endfunction
@@ -546,22 +598,13 @@ module vcor_tb;
         return rec_grid[s][32 * r + t] & 17'h1ffff;
     endfunction
 
-    function automatic int coefficient_of(int s, int count, int ta, int tb);
+    // grid cell (cr, ct) and fractions (fr, ft) of a count in record s
+    function automatic void cell_fractions(int s, int count, int ta, int tb, output int cr, output int fr,
+                                           output int ct, output int ft);
         longint magnitude;
         longint rho;
         longint u;
-        int     cr;
-        int     fr;
         int     tm;
-        int     ct;
-        int     ft;
-        longint g00;
-        longint g10;
-        longint g01;
-        longint g11;
-        longint a0;
-        longint a1;
-        longint y;
         magnitude = (count < 0) ? -longint'(count) : longint'(count);
         rho = scale(magnitude, rec_mantissa[s], rec_shift[s]);
         u = rho * 31;
@@ -574,14 +617,26 @@ module vcor_tb;
             ct = 30;
             ft = 256;
         end
-        g00 = grid_point(s, cr, ct);
-        g10 = grid_point(s, cr + 1, ct);
-        g01 = grid_point(s, cr, ct + 1);
-        g11 = grid_point(s, cr + 1, ct + 1);
+    endfunction
+
+    function automatic int interpolate(int count, longint g00, longint g10, longint g01, longint g11, int fr, int ft);
+        longint a0;
+        longint a1;
+        longint y;
         a0 = g00 + (((g10 - g00) * fr) >>> 8);
         a1 = g01 + (((g11 - g01) * fr) >>> 8);
         y = a0 + (((a1 - a0) * ft) >>> 8);
         return (count < 0) ? -int'(y) : int'(y);
+    endfunction
+
+    function automatic int coefficient_of(int s, int count, int ta, int tb);
+        int cr;
+        int fr;
+        int ct;
+        int ft;
+        cell_fractions(s, count, ta, tb, cr, fr, ct, ft);
+        return interpolate(count, grid_point(s, cr, ct), grid_point(s, cr + 1, ct), grid_point(s, cr, ct + 1),
+                           grid_point(s, cr + 1, ct + 1), fr, ft);
     endfunction
 
     function automatic int ratio_in(int s, longint magnitude);
@@ -615,7 +670,10 @@ module vcor_tb;
 
     function automatic void table_write(bit grid, int address, int word, longint low);
         bit changed;
+        bit taken;
+        int old_word;
         if (grid) begin
+            old_word = grid_now[address];
             changed = !grid_known[address] || grid_now[address] != word;
             grid_now[address] = word;
             grid_known[address] = 1'b1;
@@ -625,19 +683,29 @@ module vcor_tb;
             table_known[address] = 1'b1;
         end
 
-        // a readout that began with an overrun takes the write and flags its later beats
+        // A readout that began with an overrun takes the write and flags its later beats. Its ratios were made from
+        // the table as it began, and its coefficients read the grid points as they are written.
+        taken = 1'b0;
         for (int s = 0; s < RECORDS; s++)
-            if (rec_active[s] && !rec_done[s] && !rec_cut[s] && rec_overrun[s] != 0) begin
+            if (rec_active[s] && !rec_done[s] && !rec_cut[s]
+                && (rec_overrun[s] == OVERRUN_SURE || rec_overrun[s] == OVERRUN_UNKNOWN)) begin
                 if (rec_flag_state[s][FLAG_TABLE] != FLAG_ONE)
                     rec_flag_state[s][FLAG_TABLE] = FLAG_CHANGING;
-                if (changed)
-                    fail("bench: a table write that changes a value lands inside a readout");
+                taken = 1'b1;
             end
 
         if (changed) begin
-            if (markers_seen >= 2 && low <= last_marker + LINK_CYCLES)
+            if (markers_seen >= 2 && low <= last_marker + LINK_CYCLES && !taken && !in_reset)
                 fail($sformatf("bench: table write accepted at %0d too near the marker at %0d", low, last_marker));
-            table_changed = cyc;
+            if (grid) begin
+                grid_log_address.push_back(address);
+                grid_log_value.push_back(word);
+                grid_log_before.push_back(old_word);
+                grid_log_cycle.push_back(cyc);
+                grid_changed = cyc;
+            end else begin
+                entry_changed = cyc;
+            end
         end
     endfunction
 
@@ -720,46 +788,55 @@ module vcor_tb;
     // ------------------------------------------------------------------------------------------------------------
     // Records
 
+    // totals of the wrong values and flags that were not shown one by one
+    function automatic void report_wrong(int s);
+        if (rec_wrong[s] > WRONG_SHOWN)
+            fail($sformatf("integration %0d: %0d beats with a wrong value in all", rec_number[s], rec_wrong[s]));
+        for (int f = 0; f < 4; f++)
+            if (rec_flag_wrong[s][f] > 2)
+                fail($sformatf("integration %0d: %0d beats with a wrong %s flag in all", rec_number[s],
+                               rec_flag_wrong[s][f], flag_name(f)));
+    endfunction
+
     function automatic void close_record(int s, bit at_end);
         int missing;
         int next;
         missing = BEATS - rec_seen_count[s];
+        next = slot_of_full(rec_number[s] + 1);
         if (missing > 0) begin
             if (at_end || !rec_cut[s]) begin
                 fail($sformatf("integration %0d ended with %0d of its %0d beats missing",
                                rec_number[s], missing, BEATS));
             end else begin
-                next = slot_of_full(rec_number[s] + 1);
-                if (next >= 0 && rec_overrun[next] == 0)
+                if (next >= 0 && rec_overrun[next] == OVERRUN_NONE)
                     fail($sformatf("integration %0d lost %0d beats with no overrun", rec_number[s], missing));
-                if (next >= 0 && rec_overrun[next] == 2) begin
+                if (next >= 0 && rec_overrun[next] == OVERRUN_UNKNOWN) begin
                     rec_judge_previous[next] = 1'b1;
                     rec_previous_missing[next] = missing;
                 end
             end
+        end else if (rec_cut[s] && next >= 0 && rec_overrun[next] == OVERRUN_UNKNOWN) begin
+            rec_previous_complete[next] = 1'b1;
         end
-        if (rec_cut[s] && rec_after_next[s] > FIFO_BOUND)
-            fail($sformatf("integration %0d sent %0d beats after an overrun ended it", rec_number[s],
-                           rec_after_next[s]));
+        if (rec_cut[s] && rec_after_next[s] > FIFO_BEATS)
+            fail($sformatf("integration %0d sent %0d beats after the marker that ended its readout acted, more than %0d",
+                           rec_number[s], rec_after_next[s], FIFO_BEATS));
 
-        // Back-pressure had filled the FIFO with this readout's beats, so the FIFO and the output register hold at
-        // least two of them, and every such overrun keeps the same number.
-        if (rec_cut[s] && rec_cut_full[s] && !at_end) begin
-            if (rec_after_next[s] < 2)
-                fail($sformatf("integration %0d kept %0d beats through an overrun with a full FIFO", rec_number[s],
-                               rec_after_next[s]));
-            else if (fifo_kept < 0)
-                fifo_kept = rec_after_next[s];
-            else if (fifo_kept != rec_after_next[s])
-                fail($sformatf("integration %0d kept %0d beats through an overrun with a full FIFO, an earlier one %0d",
-                               rec_number[s], rec_after_next[s], fifo_kept));
-        end
+        // Back-pressure had filled the FIFO and the output register with this readout's beats, so all of them
+        // leave after the overrun.
+        if (rec_cut[s] && rec_cut_full[s] && !at_end && rec_after_next[s] != FIFO_BEATS)
+            fail($sformatf("integration %0d kept %0d beats through an overrun with a full FIFO, expected %0d",
+                           rec_number[s], rec_after_next[s], FIFO_BEATS));
+        report_wrong(s);
         rec_active[s] = 1'b0;
     endfunction
 
     function automatic void drop_records();
-        for (int s = 0; s < RECORDS; s++)
+        for (int s = 0; s < RECORDS; s++) begin
+            if (rec_active[s])
+                report_wrong(s);
             rec_active[s] = 1'b0;
+        end
         waiting_beat.delete();
         waiting_cycle.delete();
     endfunction
@@ -775,17 +852,19 @@ module vcor_tb;
         bit     changed;
         int     s;
         int     previous;
-        int     older;
-        int     remaining;
         m = cyc;
         markers_seen++;
 
         for (int k = 0; k < COUNTERS; k++) begin
             first = sweep_restart + 2 * k;
-            if (first < m)
+            if (first < m) begin
                 window_end[k] = first + FRAME * ((m - 1 - first) / FRAME);
-            else
+                if (markers_seen >= 2 && first - window_start[k] > UNSWEPT_LIMIT)
+                    fail($sformatf("bench: counter %0d unswept for %0d cycles before %0d, so its count is not defined", k,
+                                   first - window_start[k], first));
+            end else begin
                 window_end[k] = window_start[k];
+            end
         end
 
         if (markers_seen >= 2) begin
@@ -810,6 +889,12 @@ module vcor_tb;
             rec_ready_low[s] = 1'b0;
             rec_cut[s] = 1'b0;
             rec_cut_full[s] = 1'b0;
+            rec_cut_free[s] = 1'b0;
+            rec_cut_at[s] = NEVER;
+            rec_overrun_fresh[s] = 1'b0;
+            rec_previous_complete[s] = 1'b0;
+            rec_overrun_flagged[s] = 0;
+            rec_wrong[s] = 0;
             rec_after_next[s] = 0;
             rec_judge_previous[s] = 1'b0;
             rec_previous_missing[s] = 0;
@@ -819,6 +904,7 @@ module vcor_tb;
             for (int f = 0; f < 4; f++) begin
                 rec_flag_last[s][f] = -1;
                 rec_flag_changes[s][f] = 0;
+                rec_flag_wrong[s][f] = 0;
             end
 
             // counts
@@ -835,8 +921,13 @@ module vcor_tb;
                 fail($sformatf("bench: RECIP written at %0d too near the marker at %0d", recip_written, m));
             rec_mantissa[s] = recip_now & 16'hffff;
             rec_shift[s] = (recip_now >> 16) & 6'h3f;
-            if (table_changed >= m - LINK_CYCLES)
-                fail($sformatf("bench: table changed at %0d too near the marker at %0d", table_changed, m));
+            if (entry_changed >= m - LINK_CYCLES)
+                fail($sformatf("bench: table changed at %0d too near the marker at %0d", entry_changed, m));
+            rec_grid_near[s] = (grid_changed >= m - LINK_CYCLES);
+            rec_log_marker[s] = grid_log_address.size();
+            rec_log_start[s] = rec_log_marker[s];
+            rec_log_next[s] = rec_log_marker[s];
+            rec_progressive[s] = 1'b0;
             for (int i = 0; i < GRID_WORDS; i++) begin
                 if (!grid_known[i])
                     fail("bench: the grid is not loaded");
@@ -848,25 +939,18 @@ module vcor_tb;
                 rec_table[s][i] = table_now[i];
             end
 
-            // overrun: does this marker find the previous readout unfinished?
+            // overrun: a previous readout with beats still outstanding is judged when the marker acts
             previous = slot_of_full(markers_seen - 1);
-            remaining = (previous >= 0) ? BEATS - rec_seen_count[previous] : 0;
-            if (remaining == 0) begin
-                rec_overrun[s] = 0;
-            end else begin
-                older = slot_of_full(markers_seen - 2);
-                rec_cut[previous] = 1'b1;
-                rec_cut_full[previous] = (ready_low_run >= 1000) && (older < 0 || !rec_cut[older]);
-                rec_overrun[s] = (remaining > FIFO_BOUND) ? 1 : 2;
-                if (rec_overrun[s] == 1)
-                    sticky_state[STICKY_OVERRUN] = FLAG_ONE;
-                else if (sticky_state[STICKY_OVERRUN] != FLAG_ONE)
-                    sticky_state[STICKY_OVERRUN] = FLAG_UNKNOWN;
-            end
+            if (previous >= 0 && rec_seen_count[previous] < BEATS)
+                rec_overrun[s] = OVERRUN_PENDING;
+            else
+                rec_overrun[s] = OVERRUN_NONE;
             if (changed || out_of_range)
                 sticky_state[STICKY_SPACING] = FLAG_ONE;
             for (int i = 0; i < 3; i++)
                 rec_flag_state[s][i + 1] = sticky_for_record(i);
+            if (rec_overrun[s] == OVERRUN_NONE && rec_grid_near[s])
+                fail($sformatf("bench: grid changed at %0d too near the marker at %0d", grid_changed, m));
 
             last_spacing = spacing;
         end
@@ -877,16 +961,107 @@ module vcor_tb;
         last_marker = m;
     endfunction
 
-    // table flag: a table packet partly written when the readout began
-    function automatic int table_flag_at_start(longint m);
-        bit surely;
-        bit maybe;
+    // A readout that begins with an overrun takes grid writes while it runs. Its grid starts from the points as they
+    // stood GRID_MARGIN cycles before its marker, and later writes are applied as its beats show them.
+    function automatic void begin_progressive(int s);
+        int j;
+        j = rec_log_marker[s];
+        while (j > 0 && grid_log_cycle[j - 1] > rec_marker[s] - GRID_MARGIN) begin
+            j--;
+            rec_grid[s][grid_log_address[j]] = grid_log_before[j];
+        end
+        rec_log_start[s] = j;
+        rec_log_next[s] = j;
+        rec_progressive[s] = 1'b1;
+    endfunction
+
+    // The marker of record s acted MARKER_ACTS cycles after the port, and the beats of the previous readout seen
+    // by the end of the next cycle decide whether it ended that readout. Every beat that entered the FIFO by then
+    // reaches the port by now when the FIFO has been empty since res_ready last fell, and the FIFO holds at most
+    // FIFO_BEATS beats, so more outstanding than that is an overrun. Otherwise the next integration's first beat
+    // decides, and its other beats and the beats lost must agree.
+    function automatic void judge_overrun(int s);
+        int previous;
+        int older;
+        int remaining;
+        int late;
+        int outcome;
+        bit was_zero;
+        previous = slot_of_full(rec_number[s] - 1);
+        remaining = (previous >= 0) ? BEATS - rec_seen_count[previous] : 0;
+        late = (previous >= 0 && rec_last_beat[previous] == cyc) ? 1 : 0;
+        if (remaining == 0)
+            outcome = OVERRUN_NONE;
+        else if (flow_empty || remaining + late > FIFO_BEATS)
+            outcome = OVERRUN_SURE;
+        else
+            outcome = OVERRUN_UNKNOWN;
+        rec_overrun[s] = outcome;
+        was_zero = (sticky_state[STICKY_OVERRUN] == FLAG_ZERO) && (sticky_unsure_until[STICKY_OVERRUN] < cyc);
+
+        if (outcome == OVERRUN_NONE) begin
+            if (rec_grid_near[s])
+                fail($sformatf("bench: grid changed too near the marker at %0d", rec_marker[s]));
+        end else begin
+            older = slot_of_full(rec_number[s] - 2);
+            rec_cut[previous] = 1'b1;
+            rec_cut_at[previous] = rec_marker[s];
+            rec_cut_free[previous] = flow_empty;
+            rec_cut_full[previous] = (ready_low_run >= 1000) && (older < 0 || !rec_cut[older])
+                                  && (remaining + late > FIFO_BEATS);
+            rec_after_next[previous] = late;
+            if (outcome == OVERRUN_SURE)
+                sticky_state[STICKY_OVERRUN] = FLAG_ONE;
+            else if (sticky_state[STICKY_OVERRUN] != FLAG_ONE)
+                sticky_state[STICKY_OVERRUN] = FLAG_UNKNOWN;
+            rec_overrun_fresh[s] = was_zero;
+            begin_progressive(s);
+        end
+        rec_flag_state[s][STICKY_OVERRUN + 1] = sticky_for_record(STICKY_OVERRUN);
+    endfunction
+
+    function automatic void judge_overruns();
+        int s;
+        int lowest;
+        do begin
+            s = -1;
+            lowest = 0;
+            for (int t = 0; t < RECORDS; t++)
+                if (rec_active[t] && rec_overrun[t] == OVERRUN_PENDING && cyc >= rec_marker[t] + MARKER_ACTS + 1
+                    && (s < 0 || rec_number[t] < lowest)) begin
+                    s = t;
+                    lowest = rec_number[t];
+                end
+            if (s >= 0)
+                judge_overrun(s);
+        end while (s >= 0);
+    endfunction
+
+    // Table flag: a table packet partly written when the readout of record s began. Data words that wait in the
+    // link behind a readout are written once its last beat has been issued, which the port shows only when the
+    // marker ended that readout.
+    function automatic int table_flag_at_start(int s);
+        longint m;
+        longint last_low;
+        bit     waiting;
+        bit     surely;
+        bit     maybe;
+        m = rec_marker[s];
         surely = 1'b0;
         maybe = 1'b0;
         for (int i = 0; i < packet_header_low.size(); i++) begin
+            last_low = packet_last_low[i];
+            waiting = 1'b0;
+            if (last_low == NEVER && i == packet_header_low.size() - 1 && decode_data
+                && link_word.size() >= decode_left) begin
+                last_low = link_accepted[decode_left - 1];
+                waiting = 1'b1;
+            end
             if (packet_last_high[i] < m || packet_header_low[i] > m + READOUT_START)
                 continue;
-            if (packet_header_high[i] <= m && packet_last_low[i] > m + READOUT_START)
+            if (packet_header_high[i] <= m && last_low > m + READOUT_START)
+                surely = 1'b1;
+            else if (packet_header_high[i] <= m && waiting && rec_overrun[s] == OVERRUN_SURE)
                 surely = 1'b1;
             else
                 maybe = 1'b1;
@@ -914,19 +1089,64 @@ module vcor_tb;
         for (int i = 0; i < COUNTS; i++)
             rec_expected[s][i] = coefficient_of(s, rec_count[s][i], rec_ratio[s][count_a[i]], rec_ratio[s][count_b[i]]);
 
-        state = table_flag_at_start(m);
+        state = table_flag_at_start(s);
         if (rec_flag_state[s][FLAG_TABLE] == FLAG_CHANGING && state != FLAG_ONE)
             state = FLAG_CHANGING;
         rec_flag_state[s][FLAG_TABLE] = state;
         rec_predicted[s] = 1'b1;
     endfunction
 
+    // A coefficient of a readout that takes grid writes reads each point as written up to some entry of the grid
+    // log: no earlier entry than the beats before it in the stream read, and none accepted after it left.
+    function automatic bit progressive_match(int s, int index, int value, longint received);
+        int     count;
+        int     cr;
+        int     fr;
+        int     ct;
+        int     ft;
+        int     address[4];
+        longint point[4];
+        bit     touched;
+        int     j;
+        count = rec_count[s][index];
+        cell_fractions(s, count, rec_ratio[s][count_a[index]], rec_ratio[s][count_b[index]], cr, fr, ct, ft);
+        address[0] = 32 * cr + ct;
+        address[1] = 32 * (cr + 1) + ct;
+        address[2] = 32 * cr + ct + 1;
+        address[3] = 32 * (cr + 1) + ct + 1;
+        for (int p = 0; p < 4; p++)
+            point[p] = rec_grid[s][address[p]] & 17'h1ffff;
+        if (interpolate(count, point[0], point[1], point[2], point[3], fr, ft) == value)
+            return 1'b1;
+        j = rec_log_next[s];
+        while (j < grid_log_cycle.size() && grid_log_cycle[j] < received) begin
+            touched = 1'b0;
+            for (int p = 0; p < 4; p++)
+                if (grid_log_address[j] == address[p]) begin
+                    point[p] = grid_log_value[j] & 17'h1ffff;
+                    touched = 1'b1;
+                end
+            j++;
+            if (touched && interpolate(count, point[0], point[1], point[2], point[3], fr, ft) == value) begin
+                while (rec_log_next[s] < j) begin
+                    rec_grid[s][grid_log_address[rec_log_next[s]]] = grid_log_value[rec_log_next[s]];
+                    rec_log_next[s]++;
+                end
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
     function automatic void check_flag(int s, int f, bit value, int index);
         case (rec_flag_state[s][f])
             FLAG_ZERO, FLAG_ONE: begin
-                if (value != rec_flag_state[s][f])
-                    fail($sformatf("integration %0d beat %0d: %s flag %0d, expected %0d", rec_number[s], index,
-                                   flag_name(f), value, rec_flag_state[s][f]));
+                if (value != rec_flag_state[s][f]) begin
+                    rec_flag_wrong[s][f]++;
+                    if (rec_flag_wrong[s][f] <= 2)
+                        fail($sformatf("integration %0d beat %0d: %s flag %0d, expected %0d", rec_number[s], index,
+                                       flag_name(f), value, rec_flag_state[s][f]));
+                end
             end
             FLAG_UNKNOWN: begin
                 rec_flag_state[s][f] = value;
@@ -936,6 +1156,9 @@ module vcor_tb;
                 if (f == STICKY_OVERRUN + 1 && rec_judge_previous[s] && !value)
                     fail($sformatf("integration %0d lost %0d beats with no overrun", rec_number[s] - 1,
                                    rec_previous_missing[s]));
+                if (f == STICKY_OVERRUN + 1 && value && rec_overrun_fresh[s] && rec_previous_complete[s])
+                    fail($sformatf("integration %0d: overrun bit set, but integration %0d lost no beat", rec_number[s],
+                                   rec_number[s] - 1));
                 rec_judge_previous[s] = 1'b0;
             end
             default: begin
@@ -957,6 +1180,7 @@ module vcor_tb;
         int b;
         int index;
         int value;
+        bit right;
         kind = beat[63:62];
         lag = beat[61];
         a = beat[47:43];
@@ -981,10 +1205,17 @@ module vcor_tb;
         rec_observed[s][index] = value;
         rec_last_beat[s] = received;
 
-        if (value != rec_expected[s][index])
-            fail($sformatf("integration %0d: beat kind %0d a %0d b %0d lag %0d value %0d, expected %0d%s",
-                           rec_number[s], kind, a, b, lag, value, rec_expected[s][index],
-                           kind == KIND_COEFFICIENT ? $sformatf(" (count %0d)", rec_count[s][index]) : ""));
+        if (kind == KIND_COEFFICIENT && rec_progressive[s])
+            right = progressive_match(s, index, value, received);
+        else
+            right = (value == rec_expected[s][index]);
+        if (!right) begin
+            rec_wrong[s]++;
+            if (rec_wrong[s] <= WRONG_SHOWN)
+                fail($sformatf("integration %0d: beat kind %0d a %0d b %0d lag %0d value %0d, expected %0d%s",
+                               rec_number[s], kind, a, b, lag, value, rec_expected[s][index],
+                               kind == KIND_COEFFICIENT ? $sformatf(" (count %0d)", rec_count[s][index]) : ""));
+        end
         if (beat[60] != rec_spacing_flag[s])
             fail($sformatf("integration %0d beat %0d: spacing flag %0d, expected %0d", rec_number[s], index,
                            beat[60], rec_spacing_flag[s]));
@@ -994,6 +1225,8 @@ module vcor_tb;
         check_flag(s, STICKY_PACKET + 1, beat[56], index);
         if (beat[59])
             rec_table_flagged[s]++;
+        if (beat[57])
+            rec_overrun_flagged[s]++;
 
         if (rec_seen_count[s] == BEATS) begin
             rec_done[s] = 1'b1;
@@ -1043,8 +1276,12 @@ module vcor_tb;
         for (int t = 0; t < RECORDS; t++)
             if (rec_active[t] && rec_number[t] < rec_number[s])
                 close_record(t, 1'b0);
-        if (rec_cut[s])
+        if (rec_cut[s]) begin
             rec_after_next[s]++;
+            if (rec_cut_free[s] && received > rec_cut_at[s] + MARKER_ACTS + 1)
+                fail($sformatf("integration %0d: beat at the port in cycle %0d, after the marker at %0d ended its readout",
+                               rec_number[s], received, rec_cut_at[s]));
+        end
 
         if (!rec_predicted[s]) begin
             waiting_beat.push_back(beat);
@@ -1063,18 +1300,16 @@ module vcor_tb;
             first_reset_start = cyc;
         in_reset = 1'b1;
         drop_records_at = cyc + 2;
-        if (model_on) begin
-            if (link_word.size() > 0 && decode_data && decode_opcode != OP_REGISTER)
-                fail("bench: a waiting table write is cut by reset");
-            if (table_changed >= cyc - LINK_CYCLES)
-                fail("bench: a table write is too near the reset");
-        end
+    endfunction
+
+    // The link decodes every word it accepted up to t0 + 1 during the reset, and its state is reset in r + 1.
+    function automatic void reset_ends();
+        if (link_word.size() > 0)
+            fail($sformatf("bench: %0d words accepted before the reset were never decoded", link_word.size()));
         link_word.delete();
         link_accepted.delete();
         decode_data = 0;
-    endfunction
-
-    function automatic void reset_ends();
+        flow_empty = 1'b0;
         in_reset = 1'b0;
         reset_release = cyc;
         reset_seen = 1'b1;
@@ -1137,12 +1372,15 @@ module vcor_tb;
         snapshot_valid_history[cyc % 8] = snp_in_valid;
         snapshot_data_history[cyc % 8] = snp_in_data;
 
-        // outputs held low from t0 + 2 to one cycle after the logic leaves reset
+        // outputs held low from t0 + 2 to r + 1, and the empty link ready again in r + 2
         outputs_low = (first_reset_start != NEVER) && (cyc >= reset_start + 2)
                    && (in_reset || cyc <= reset_release + 1);
         if (outputs_low && (cfg_ready !== 1'b0 || res_valid !== 1'b0 || snp_out_valid !== 1'b0))
             fail($sformatf("in reset: cfg_ready %b res_valid %b snp_out_valid %b", cfg_ready, res_valid,
                            snp_out_valid));
+        if (reset_seen && !in_reset && cyc == reset_release + 2 && cfg_ready !== 1'b1)
+            fail($sformatf("cfg_ready %b in r + 2 after the reset released in %0d, with the link empty", cfg_ready,
+                           reset_release));
 
         // snapshot stations: exactly 3 cycles, and a reset drops the beats in flight
         if (first_reset_start != NEVER && cyc >= first_reset_start + 2 && cyc >= 4) begin
@@ -1169,15 +1407,22 @@ module vcor_tb;
                 if (rec_active[t] && !rec_done[t] && !res_ready)
                     rec_ready_low[t] = 1'b1;
             ready_low_run = res_ready ? 0 : ready_low_run + 1;
+            if (!res_ready)
+                flow_empty = 1'b0;
+            else if (!res_valid)
+                flow_empty = 1'b1;
 
             // result beat
             if (res_valid && res_ready)
                 receive_beat(res_data, cyc);
         end else begin
             hold_previous = 1'b0;
+            flow_empty = 1'b0;
         end
 
-        // marker
+        // overruns, then the marker
+        if (model_on)
+            judge_overruns();
         if (model_on && rst_n && smp_frame)
             take_marker();
 
@@ -1187,17 +1432,18 @@ module vcor_tb;
             void'(cfg_queue.pop_front());
             words_accepted++;
             last_word_accepted = cyc;
-            if (model_on && !(cyc >= reset_start && cyc <= reset_start + 1)) begin
+            accept_cycle.push_back(cyc);
+            if (model_on) begin
                 link_word.push_back(cfg_data);
                 link_accepted.push_back(cyc);
-            end else if (!model_on) begin
+            end else begin
                 for (int i = 0; i < GRID_WORDS; i++)
                     grid_known[i] = 1'b0;
                 for (int i = 0; i < TABLE_WORDS; i++)
                     table_known[i] = 1'b0;
             end
         end
-        if (model_on && !in_reset)
+        if (model_on)
             run_link();
 
         // predictions, then the beats that waited for them
@@ -1240,8 +1486,15 @@ module vcor_tb;
     logic [31:0] file_grid[GRID_WORDS];
     logic [27:0] file_table[TABLE_WORDS];
 
-    task automatic tick();
+    // One process drives the inputs, so that the test program's many waits do not each carry a copy of the
+    // stimulus code.
+    event drive_request;
+
+    always @(drive_request)
         drive_cycle();
+
+    task automatic tick();
+        -> drive_request;
         @(negedge clk);
     endtask
 
@@ -2116,8 +2369,697 @@ module vcor_tb;
         expect_first_reported();
     endtask
 
+    // state that one test of a list leaves for the next
+    task automatic next_test();
+        marker_queue.delete();
+        cfg_queue.delete();
+        probe_start.delete();
+        probe_end.delete();
+        probe_mask = '0;
+        burst_start = -1;
+        samples_zero = 1'b0;
+        snapshot_random = 1'b1;
+        snapshot_valid_from = -1;
+        snapshot_valid_to = -1;
+        snapshot_probe_cycle = -1;
+        cfg_percent = 100;
+        ready_percent = 100;
+        ready_force = -1;
+        reset_drive = 1'b1;
+        copy_negated = '0;
+        for (int r = 0; r < RECEIVERS; r++) begin
+            common_class[r] = 0;
+            magnitude_class[r] = 1;
+            copy_of[r] = -1;
+        end
+        set_classes();
+        $readmemh("tests/cases/vv_grid.hex", file_grid);
+        $readmemh("tests/cases/ief_table.hex", file_table);
+        run(20);
+    endtask
+
+    function automatic longint accepted_in(int index);
+        return (index < accept_cycle.size()) ? accept_cycle[index] : -1;
+    endfunction
+
+    function automatic string from_t0(longint c, longint t0);
+        return (c < t0) ? $sformatf("t0 - %0d", t0 - c) : (c == t0) ? "t0" : $sformatf("t0 + %0d", c - t0);
+    endfunction
+
+    // a grid point moved far enough that every coefficient that reads it changes
+    function automatic int moved_point(int word, int distance);
+        int point;
+        point = word & 17'h1ffff;
+        return (point < 32768) ? point + distance : point - distance;
+    endfunction
+
+    // Coefficients of record s whose value depends on grid point `address`: those that change when the point holds
+    // `other` in place of its value in the record, how many of them arrived with another value, and how many
+    // with the value that `other` gives.
+    function automatic int point_readers(int s, int address, int other, output int differ, output int shows_other);
+        int cr;
+        int fr;
+        int ct;
+        int ft;
+        int readers;
+        int point[4];
+        int expected;
+        int alternative;
+        readers = 0;
+        differ = 0;
+        shows_other = 0;
+        for (int i = 0; i < COUNTS; i++) begin
+            cell_fractions(s, rec_count[s][i], rec_ratio[s][count_a[i]], rec_ratio[s][count_b[i]], cr, fr, ct, ft);
+            point[0] = 32 * cr + ct;
+            point[1] = 32 * (cr + 1) + ct;
+            point[2] = 32 * cr + ct + 1;
+            point[3] = 32 * (cr + 1) + ct + 1;
+            if (point[0] != address && point[1] != address && point[2] != address && point[3] != address)
+                continue;
+            expected = coefficient_of(s, rec_count[s][i], rec_ratio[s][count_a[i]], rec_ratio[s][count_b[i]]);
+            alternative = interpolate(rec_count[s][i],
+                                      (point[0] == address) ? other & 17'h1ffff : grid_point(s, cr, ct),
+                                      (point[1] == address) ? other & 17'h1ffff : grid_point(s, cr + 1, ct),
+                                      (point[2] == address) ? other & 17'h1ffff : grid_point(s, cr, ct + 1),
+                                      (point[3] == address) ? other & 17'h1ffff : grid_point(s, cr + 1, ct + 1),
+                                      fr, ft);
+            if (alternative == expected)
+                continue;
+            readers++;
+            if (rec_seen[s][i] && rec_observed[s][i] != expected)
+                differ++;
+            if (rec_seen[s][i] && rec_observed[s][i] == alternative)
+                shows_other++;
+        end
+        return readers;
+    endfunction
+
+    // coefficients of record s that change when one of their points is moved, for every point
+    function automatic void grid_usage(int s, output int usage[GRID_WORDS]);
+        int     cr;
+        int     fr;
+        int     ct;
+        int     ft;
+        int     count;
+        int     expected;
+        int     address[4];
+        longint point[4];
+        longint moved[4];
+        for (int a = 0; a < GRID_WORDS; a++)
+            usage[a] = 0;
+        for (int i = 0; i < COUNTS; i++) begin
+            count = rec_count[s][i];
+            cell_fractions(s, count, rec_ratio[s][count_a[i]], rec_ratio[s][count_b[i]], cr, fr, ct, ft);
+            address[0] = 32 * cr + ct;
+            address[1] = 32 * (cr + 1) + ct;
+            address[2] = 32 * cr + ct + 1;
+            address[3] = 32 * (cr + 1) + ct + 1;
+            for (int p = 0; p < 4; p++)
+                point[p] = rec_grid[s][address[p]] & 17'h1ffff;
+            expected = interpolate(count, point[0], point[1], point[2], point[3], fr, ft);
+            for (int p = 0; p < 4; p++) begin
+                moved = point;
+                moved[p] = moved_point(rec_grid[s][address[p]], 6000);
+                if (interpolate(count, moved[0], moved[1], moved[2], moved[3], fr, ft) != expected)
+                    usage[address[p]]++;
+            end
+        end
+    endfunction
+
+    // A reset of `length` cycles from t0, with `words` offered to the link from cycle `first`. Words that the link
+    // has not taken by r are dropped, as a host starts again with a header.
+    task automatic reset_over_words(longint t0, int length, longint first, int words[$]);
+        if (first < cyc)
+            fail($sformatf("bench: words planned from cycle %0d, now %0d", first, cyc));
+        while (cyc < t0 + length) begin
+            if (cyc == first)
+                foreach (words[i])
+                    send(words[i]);
+            reset_drive = (cyc < t0);
+            tick();
+        end
+        reset_drive = 1'b1;
+        cfg_queue.delete();
+    endtask
+
+    // After a reset released in r: RECIP offered from r (none when recip is negative), markers at r + 30 and
+    // r + 2,078, and the readout of integration 2.
+    task automatic session_after_reset(int recip);
+        longint released;
+        int     base;
+        released = cyc;
+        base = accept_cycle.size();
+        if (recip >= 0)
+            send_recip(recip);
+        add_marker(released + 30);
+        add_marker(released + 30 + 2048);
+        run_until(released + 30 + 2048 + 10);
+        wait_done(2, cyc + 2 * READOUT_LIMIT);
+        if (recip >= 0 && accepted_in(base) != released + 2)
+            fail($sformatf("link_reset: the packet offered from r = %0d had its header accepted in %0d, not r + 2",
+                           released, accepted_in(base)));
+    endtask
+
+    // one table word for entry 0 accepted `offset` cycles from t0; receiver 0 has no magnitude bit, so its ratio
+    // is the value of entry 0
+    task automatic table_word_at_reset(int offset, int length, int value, int recip);
+        longint t0;
+        int     base;
+        int     entry;
+        int     old_value;
+        int     s;
+        int     words[$];
+        entry = (value << 14) | 1234;
+        old_value = (table_now[0] >> 14) & 16'h3fff;
+        if (old_value == value)
+            fail("bench: the new table entry equals the present one");
+        words.push_back(header(OP_TABLE, 1, 0));
+        words.push_back(entry);
+        t0 = cyc + 20;
+        base = accept_cycle.size();
+        reset_over_words(t0, length, t0 + offset - 1, words);
+        for (int i = 0; i < 2; i++)
+            if (accepted_in(base + i) != t0 + offset - 1 + i)
+                fail($sformatf("link_reset: table packet word %0d offered from %s accepted in cycle %0d", i,
+                               from_t0(t0 + offset - 1, t0), accepted_in(base + i)));
+        session_after_reset(recip);
+        s = record_of(2);
+        if (s < 0 || !rec_seen[s][COUNTS]) begin
+            fail("bench: no ratio beat of receiver 0 after the reset");
+            return;
+        end
+        if (rec_observed[s][COUNTS] != value)
+            fail($sformatf("link_reset: table data word accepted in %s (cycle %0d) before a reset of %0d cycles was lost: receiver 0 ratio %0d, the word gives %0d, the entry before it %0d",
+                           from_t0(t0 + offset, t0), t0 + offset, length, rec_observed[s][COUNTS], value, old_value));
+    endtask
+
+    // points that an earlier grid packet across a reset wrote, so that each packet is judged on its own
+    bit grid_point_rewritten[GRID_WORDS];
+
+    // A grid packet at one word per cycle with the reset landing in it. The words accepted in t0 - 4 to t0 + 1 go
+    // to six neighbouring points that the last readout read often, so the next readout shows each of them.
+    task automatic grid_packet_at_reset(int length, int recip);
+        int     s;
+        int     usage[GRID_WORDS];
+        int     best;
+        int     low;
+        int     window;
+        int     lead;
+        int     address;
+        int     differ;
+        int     shows_old;
+        int     old_points[6];
+        int     base;
+        longint t0;
+        longint first;
+        int     words[$];
+        s = record_of(2);
+        if (s < 0) begin
+            fail("bench: no readout to choose grid points from");
+            return;
+        end
+        grid_usage(s, usage);
+        best = -1;
+        window = 0;
+        for (int a = 0; a + 6 <= GRID_WORDS; a++) begin
+            low = usage[a];
+            for (int k = 1; k < 6; k++)
+                if (usage[a + k] < low)
+                    low = usage[a + k];
+            for (int k = 0; k < 6; k++)
+                if (grid_point_rewritten[a + k])
+                    low = -1;
+            if (low > best) begin
+                best = low;
+                window = a;
+            end
+        end
+        if (best < 4) begin
+            fail($sformatf("bench: no six neighbouring grid points are read by 4 coefficients (best %0d)", best));
+            return;
+        end
+
+        lead = (window < 20) ? window : 20;
+        address = window - lead;
+        words.push_back(header(OP_GRID, lead + 26, address));
+        for (int i = 0; i < lead + 26; i++)
+            words.push_back(moved_point(grid_now[address + i], 6000));
+        for (int k = 0; k < 6; k++)
+            old_points[k] = grid_now[window + k];
+        for (int a = address; a < window + 6; a++)
+            grid_point_rewritten[a] = 1'b1;
+        t0 = cyc + lead + 30;
+        first = t0 - 5 - lead;
+        base = accept_cycle.size();
+        reset_over_words(t0, length, first, words);
+        for (int i = 0; i < lead + 7; i++)
+            if (accepted_in(base + i) != first + i)
+                fail($sformatf("link_reset: grid packet word %0d offered in %s accepted in cycle %0d", i,
+                               from_t0(first + i, t0), accepted_in(base + i)));
+        session_after_reset(recip);
+
+        s = record_of(2);
+        for (int k = 0; k < 6; k++)
+            if (point_readers(s, window + k, old_points[k], differ, shows_old) == 0)
+                fail($sformatf("bench: grid point %0d, accepted in %s, is read by no coefficient after the reset",
+                               window + k, from_t0(t0 - 4 + k, t0)));
+        explain_grid_words(s, window, old_points, t0, length);
+
+        // the same points again outside a reset, so that a lost word does not carry into the next case
+        send(header(OP_GRID, window + 6 - address, address));
+        for (int a = address; a < window + 6; a++)
+            send(grid_now[a]);
+        wait_sent(cyc + 200);
+    endtask
+
+    // Which of the six grid words accepted in t0 - 4 to t0 + 1 did the design write? Every subset is tried
+    // against the coefficients that read the six points, and the one that explains most of them is reported.
+    function automatic void explain_grid_words(int s, int window, int old_points[6], longint t0, int length);
+        int     cr;
+        int     fr;
+        int     ct;
+        int     ft;
+        int     count;
+        int     address[4];
+        longint point[4];
+        int     explained[64];
+        int     readers;
+        int     best;
+        string  lost;
+        readers = 0;
+        for (int written = 0; written < 64; written++)
+            explained[written] = 0;
+        for (int i = 0; i < COUNTS; i++) begin
+            count = rec_count[s][i];
+            cell_fractions(s, count, rec_ratio[s][count_a[i]], rec_ratio[s][count_b[i]], cr, fr, ct, ft);
+            address[0] = 32 * cr + ct;
+            address[1] = 32 * (cr + 1) + ct;
+            address[2] = 32 * cr + ct + 1;
+            address[3] = 32 * (cr + 1) + ct + 1;
+            if (!rec_seen[s][i])
+                continue;
+            if (!((address[0] >= window && address[0] < window + 6) || (address[1] >= window && address[1] < window + 6)
+                  || (address[2] >= window && address[2] < window + 6)
+                  || (address[3] >= window && address[3] < window + 6)))
+                continue;
+            readers++;
+            for (int written = 0; written < 64; written++) begin
+                for (int p = 0; p < 4; p++) begin
+                    point[p] = rec_grid[s][address[p]] & 17'h1ffff;
+                    if (address[p] >= window && address[p] < window + 6 && !written[address[p] - window])
+                        point[p] = old_points[address[p] - window] & 17'h1ffff;
+                end
+                if (interpolate(count, point[0], point[1], point[2], point[3], fr, ft) == rec_observed[s][i])
+                    explained[written]++;
+            end
+        end
+        best = 63;
+        for (int written = 62; written >= 0; written--)
+            if (explained[written] > explained[best])
+                best = written;
+        if (best == 63 && explained[63] == readers)
+            return;
+        lost = "";
+        for (int k = 0; k < 6; k++)
+            if (!best[k])
+                lost = {lost, (lost == "") ? "" : ", ", from_t0(t0 - 4 + k, t0)};
+        fail($sformatf("link_reset: reset of %0d cycles from cycle %0d: the grid words accepted in %s were lost (this explains %0d of the %0d coefficients that read the six points from t0 - 4 to t0 + 1)",
+                       length, t0, (lost == "") ? "none of the cycles" : lost, explained[best], readers));
+    endfunction
+
+    // RECIP written in t0 + 1 is made and then reset, so the next integration is scaled by 0
+    task automatic recip_at_reset(int recip);
+        longint t0;
+        int     s;
+        int     entry;
+        int     words[$];
+        words.push_back(header(OP_REGISTER, 1, REG_RECIP));
+        words.push_back(recip);
+        t0 = cyc + 20;
+        reset_over_words(t0, 8, t0, words);
+        session_after_reset(-1);
+        s = record_of(2);
+        entry = (table_now[0] >> 14) & 16'h3fff;
+        if (s >= 0)
+            for (int r = 0; r < RECEIVERS; r++)
+                if (rec_seen[s][COUNTS + r] && rec_observed[s][COUNTS + r] != entry) begin
+                    fail($sformatf("link_reset: RECIP written in t0 + 1 outlived the reset: receiver %0d ratio %0d, with RECIP 0 every ratio is %0d",
+                                   r, rec_observed[s][COUNTS + r], entry));
+                    break;
+                end
+        send_recip(recip);
+        wait_sent(cyc + 100);
+    endtask
+
+    // configuration words accepted by the link around a reset
+    task automatic test_link_reset();
+        int recip;
+        int offsets[5];
+        int lengths[5];
+        longint m;
+        offsets = '{-1, -2, 0, 1, -3};
+        lengths = '{8, 10, 12, 8, 9};
+        recip = reciprocal_word(2048, 1'b0);
+        random_classes();
+        magnitude_class[0] = 4;
+        for (int r = 1; r < RECEIVERS; r++) begin
+            magnitude_class[r] = 5;
+            magnitude_level[r] = 6 + (52 * ((r * 13) % 31)) / 30;
+        end
+        set_classes();
+        start_run(recip);
+        wait_sent(cyc + 4000);
+        m = cyc + 20;
+        add_marker(m);
+        add_marker(m + 2048);
+        run_until(m + 2048 + 10);
+        wait_done(2, cyc + 2 * READOUT_LIMIT);
+
+        for (int v = 0; v < 5; v++)
+            table_word_at_reset(offsets[v], lengths[v], 9000 + 1500 * v, recip);
+        grid_packet_at_reset(8, recip);
+        grid_packet_at_reset(11, recip);
+        recip_at_reset(recip);
+        finish_readouts(cyc + 2 * READOUT_LIMIT);
+    endtask
+
+    function automatic int beats_of(int number);
+        int s;
+        s = record_of(number);
+        return (s < 0) ? -1 : rec_seen_count[s];
+    endfunction
+
+    // markers near the end of a readout, with res_ready high and with a stall that ends just in time
+    task automatic test_overrun_edge();
+        longint m[11];
+        int     s;
+        random_classes();
+        start_run(reciprocal_word(2048, 1'b0));
+        m[1] = cyc + 100;
+        m[2] = m[1] + 2048;
+        m[3] = m[2] + 2048;
+        m[4] = m[3] + 1073;
+        m[5] = m[4] + 2048;
+        m[6] = m[5] + 1072;
+        m[7] = m[6] + 2048;
+        m[8] = m[7] + 2048;
+        m[9] = m[8] + 2048;
+        m[10] = m[9] + 2048;
+        for (int i = 1; i <= 10; i++)
+            add_marker(m[i]);
+
+        // a marker 1,073 cycles after the last finds every beat in the FIFO, one 1,072 cycles after does not
+        run_until(m[4] - 100);
+        send_clear(2);
+        wait_done(4, m[5] - 10);
+        run_until(m[7] + 1200);
+        if (done_readout.exists(3))
+            $display("integration 3: last beat %0d cycles after its marker", done_readout[3]);
+        if (beats_of(3) != BEATS)
+            fail($sformatf("overrun_edge: integration 3 sent %0d of its %0d beats before the marker 1,073 cycles after its own",
+                           beats_of(3), BEATS));
+        s = record_of(4);
+        if (s >= 0 && rec_overrun_flagged[s] != 0)
+            fail($sformatf("overrun_edge: %0d beats of integration 4 (1,073 cycles) carry the overrun bit, and integration 3 lost %0d beats",
+                           rec_overrun_flagged[s], BEATS - beats_of(3)));
+        if (beats_of(5) == BEATS)
+            fail("overrun_edge: integration 5 sent every beat, though the marker 1,072 cycles after its own should end its readout");
+        s = record_of(6);
+        if (s >= 0 && rec_overrun_flagged[s] != BEATS)
+            fail($sformatf("overrun_edge: %0d of the beats of integration 6 (1,072 cycles) carry the overrun bit",
+                           rec_overrun_flagged[s]));
+        send_clear(2);
+
+        // res_ready low from m + 60 to m' - 1,000, with a table write waiting from m + 100
+        run_until(m[8] + 60);
+        ready_force = 0;
+        run_until(m[8] + 100);
+        send(header(OP_TABLE, 1, 5));
+        send(table_now[5]);
+        run_until(m[9] - 1000);
+        ready_force = -1;
+        run_until(m[10] + 10);
+        finish_readouts(cyc + 2 * READOUT_LIMIT);
+        if (done_cycle.exists(8))
+            $display("integration 8: last beat in cycle %0d, %0d cycles after the next marker", done_cycle[8],
+                     done_cycle[8] - m[9]);
+        if (beats_of(8) != BEATS)
+            fail($sformatf("overrun_edge: integration 8 sent %0d of its %0d beats after res_ready rose 1,000 cycles before the next marker",
+                           beats_of(8), BEATS));
+        s = record_of(9);
+        if (s >= 0) begin
+            if (rec_overrun_flagged[s] != 0)
+                fail($sformatf("overrun_edge: %0d beats of integration 9 carry the overrun bit, and integration 8 lost %0d beats",
+                               rec_overrun_flagged[s], BEATS - beats_of(8)));
+            if (rec_table_flagged[s] != 0 && rec_table_flagged[s] != BEATS)
+                fail($sformatf("overrun_edge: %0d of the %0d beats of integration 9 carry the table flag, so the waiting write was taken during an ordinary readout",
+                               rec_table_flagged[s], BEATS));
+        end
+    endtask
+
+    // a new grid in rows 0 and 1 and a new table, in one grid packet and one table packet
+    function automatic void send_load(bit table_first, int distance);
+        for (int a = 0; a < GRID_WORDS; a++)
+            file_grid[a] = (a < 64) ? moved_point(file_grid[a], distance) : file_grid[a] & 17'h1ffff;
+        for (int e = 0; e < TABLE_WORDS; e++)
+            if (((file_table[e] >> 14) & 14'h3fff) >= 40)
+                file_table[e] = file_table[e] - (28'd40 << 14);
+        if (table_first) begin
+            send(header(OP_TABLE, TABLE_WORDS, 0));
+            for (int e = 0; e < TABLE_WORDS; e++)
+                send(file_table[e]);
+        end
+        send(header(OP_GRID, GRID_WORDS, 0));
+        for (int a = 0; a < GRID_WORDS; a++)
+            send(file_grid[a]);
+        if (!table_first) begin
+            send(header(OP_TABLE, TABLE_WORDS, 0));
+            for (int e = 0; e < TABLE_WORDS; e++)
+                send(file_table[e]);
+        end
+    endfunction
+
+    // a readout begun with an overrun that grid writes take cycles from
+    function automatic void expect_load_readout(int number, bit grid_only);
+        int s;
+        int taken;
+        int readout;
+        s = record_of(number);
+        if (s < 0 || !done_cycle.exists(number)) begin
+            fail($sformatf("overrun_load: integration %0d was not read out in full", number));
+            return;
+        end
+        if (rec_overrun[s] != OVERRUN_SURE)
+            fail($sformatf("bench: integration %0d should begin with an overrun", number));
+        // The last beat is issued at most ISSUE_SPAN cycles before it leaves with res_ready high, and grid writes
+        // may run at full rate after that.
+        readout = done_readout[number] - MARKER_ACTS - ISSUE_SPAN;
+        taken = 0;
+        foreach (accept_cycle[i])
+            if (accept_cycle[i] >= rec_marker[s] + MARKER_ACTS && accept_cycle[i] < rec_marker[s] + MARKER_ACTS + readout)
+                taken++;
+        $display("integration %0d: last beat %0d cycles after its marker, %0d words accepted in the first %0d cycles of its readout",
+                 number, done_readout[number], taken, readout);
+        if (taken < 5)
+            fail($sformatf("overrun_load: %0d configuration words accepted during the readout of integration %0d, which began with an overrun",
+                           taken, number));
+        if (grid_only && taken > readout / 16 + 5)
+            fail($sformatf("overrun_load: %0d grid words accepted in the first %0d cycles of the readout of integration %0d, more than one in 16",
+                           taken, readout, number));
+        if (rec_log_next[s] == rec_log_start[s])
+            fail($sformatf("overrun_load: no coefficient of integration %0d read a grid point written during its readout",
+                           number));
+    endfunction
+
+    task automatic test_overrun_load();
+        longint m[11];
+        random_classes();
+        start_run(reciprocal_word(2048, 1'b0));
+        m[1] = cyc + 100;
+        m[2] = m[1] + 2048;
+        m[3] = m[2] + 2048;
+        m[4] = m[3] + 2048;
+        m[5] = m[4] + 4000;
+        m[6] = m[5] + 2048;
+        m[7] = m[6] + 1000;
+        m[8] = m[7] + 1000;
+        m[9] = m[8] + 4000;
+        m[10] = m[9] + 2048;
+        for (int i = 1; i <= 10; i++)
+            add_marker(m[i]);
+
+        // res_ready low from m + 300 to m', the load sent at m' - 100
+        run_until(m[3] + 300);
+        ready_force = 0;
+        run_until(m[4] - 100);
+        send_load(1'b0, 3500);
+        run_until(m[4]);
+        ready_force = -1;
+        wait_done(4, m[4] + 2 * READOUT_LIMIT);
+        expect_load_readout(4, 1'b1);
+        wait_sent(m[5] - 100);
+
+        // res_ready high, two spacings of 1,000 cycles, the load sent just after the second marker
+        run_until(m[7] + 20);
+        send_load(1'b1, 2500);
+        wait_done(8, m[8] + 2 * READOUT_LIMIT);
+        expect_load_readout(8, 1'b1);
+        wait_sent(m[9] - 100);
+        run_until(m[10] + 10);
+        finish_readouts(cyc + 2 * READOUT_LIMIT);
+    endtask
+
+    // ratios and sign counts of an integration against the power windows m_prev + r to m + r - 1
+    function automatic void expect_power_windows(int number, int spacing);
+        int s;
+        int ratios;
+        int signs;
+        int example;
+        s = record_of(number);
+        if (s < 0 || rec_seen_count[s] != BEATS) begin
+            fail($sformatf("short_power: integration %0d (spacing %0d) was not reported in full", number, spacing));
+            return;
+        end
+        ratios = 0;
+        signs = 0;
+        example = -1;
+        for (int r = 0; r < RECEIVERS; r++) begin
+            if (rec_observed[s][COUNTS + r] != rec_expected[s][COUNTS + r]) begin
+                ratios++;
+                if (example < 0)
+                    example = r;
+            end
+            if (rec_observed[s][COUNTS + RECEIVERS + r] != rec_expected[s][COUNTS + RECEIVERS + r])
+                signs++;
+        end
+        if (ratios > 0 || signs > 0)
+            fail($sformatf("short_power: spacing %0d (integration %0d, markers at %0d and %0d): %0d ratio and %0d sign-count beats differ from their own %0d-cycle windows (receiver %0d ratio %0d, its window gives %0d)",
+                           spacing, number, rec_previous[s], rec_marker[s], ratios, signs, spacing,
+                           (example < 0) ? 0 : example,
+                           rec_observed[s][COUNTS + ((example < 0) ? 0 : example)],
+                           rec_expected[s][COUNTS + ((example < 0) ? 0 : example)]));
+    endfunction
+
+    // power windows at spacings of 32 cycles and less
+    task automatic test_short_power();
+        int     spacings[5];
+        longint m;
+        longint short_marker;
+        int     number;
+        spacings = '{32, 31, 16, 5, 1};
+        random_classes();
+        start_run(reciprocal_word(2048, 1'b0));
+        m = cyc + 100;
+        add_marker(m);
+        m += 2048;
+        add_marker(m);
+        number = 2;
+        foreach (spacings[i]) begin
+            short_marker = m + spacings[i];
+            add_marker(short_marker);
+            add_marker(short_marker + 2048);
+            add_marker(short_marker + 4096);
+            run_until(short_marker + 2048 + 10);
+            wait_done(number + 1, short_marker + 2048 + 2 * READOUT_LIMIT);
+            expect_power_windows(number + 1, spacings[i]);
+            number += 3;
+            m = short_marker + 4096;
+        end
+        run_until(m + 10);
+        finish_readouts(cyc + 2 * READOUT_LIMIT);
+    endtask
+
+    // coefficients of counters that the sweep does not reach in a short integration, and of the next integration
+    function automatic void expect_sweep_counts(int number, int spacing);
+        int s;
+        int next;
+        int unswept;
+        int wrong;
+        int others;
+        int carried;
+        int example;
+        s = record_of(number);
+        next = record_of(number + 1);
+        if (s < 0 || next < 0 || rec_seen_count[s] != BEATS || rec_seen_count[next] != BEATS) begin
+            fail($sformatf("short_sweep: integrations %0d and %0d (spacing %0d, then 2,048) were not reported in full",
+                           number, number + 1, spacing));
+            return;
+        end
+        unswept = 0;
+        wrong = 0;
+        others = 0;
+        carried = 0;
+        example = -1;
+        for (int i = 0; i < COUNTS; i++) begin
+            if (2 * (i % COUNTERS) >= spacing) begin
+                unswept++;
+                if (rec_count[s][i] != 0)
+                    fail($sformatf("bench: count %0d of an unswept counter is %0d", i, rec_count[s][i]));
+                if (rec_observed[s][i] != rec_expected[s][i]) begin
+                    wrong++;
+                    if (example < 0)
+                        example = i;
+                end
+                if (rec_observed[next][i] != rec_expected[next][i])
+                    carried++;
+            end else if (rec_observed[s][i] != rec_expected[s][i]) begin
+                others++;
+            end
+        end
+        if (wrong > 0)
+            fail($sformatf("short_sweep: spacing %0d (integration %0d, markers at %0d and %0d): %0d of the %0d coefficients of counters that no sweep reached differ (partition %0d counter %0d read %0d, a count of 0 gives %0d)",
+                           spacing, number, rec_previous[s], rec_marker[s], wrong, unswept, example / COUNTERS,
+                           example % COUNTERS,
+                           rec_observed[s][example], rec_expected[s][example]));
+        if (others > 0)
+            fail($sformatf("short_sweep: spacing %0d (integration %0d): %0d coefficients of swept counters differ",
+                           spacing, number, others));
+        if (carried > 0)
+            fail($sformatf("short_sweep: spacing %0d: %0d coefficients of integration %0d for the counters left unswept before it differ",
+                           spacing, carried, number + 1));
+    endfunction
+
+    // spacings shorter than a sweep frame
+    task automatic test_short_sweep();
+        int     spacings[3];
+        int     preceding[3];
+        longint m;
+        longint short_marker;
+        int     number;
+        spacings = '{422, 421, 494};
+        preceding = '{2048, 2048, 2480};
+        random_classes();
+        start_run(reciprocal_word(2048, 1'b0));
+
+        // both banks hold counts of earlier integrations before the first short one
+        m = cyc + 100;
+        add_marker(m);
+        add_marker(m + 2048);
+        m += 4096;
+        add_marker(m);
+        number = 3;
+        foreach (spacings[i]) begin
+            m += preceding[i];
+            add_marker(m);
+            short_marker = m + spacings[i];
+            add_marker(short_marker);
+            add_marker(short_marker + 2048);
+            add_marker(short_marker + 4096);
+            run_until(short_marker + 4096 - 100);
+            wait_done(number + 3, short_marker + 4096);
+            expect_sweep_counts(number + 2, spacings[i]);
+            number += 4;
+            m = short_marker + 4096;
+        end
+        run_until(m + 10);
+        finish_readouts(cyc + 2 * READOUT_LIMIT);
+    endtask
+
     // ------------------------------------------------------------------------------------------------------------
     // Main
+
+    string tests[$];
+    int    start;
 
     initial begin
         void'($value$plusargs("test=%s", test_name));
@@ -2159,18 +3101,40 @@ module vcor_tb;
         scan_in = '0;
 
         $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-        case (test_name)
-            "workload": test_workload();
-            "latency": test_latency();
-            "reset": test_reset();
-            "spacing": test_spacing();
-            "handshake": test_handshake();
-            "overrun": test_overrun();
-            "tables": test_tables();
-            "saturate": test_saturate();
-            "arith": test_arith();
-            default: fail($sformatf("unknown test %s", test_name));
-        endcase
+
+        // a list of tests runs them one after another, each from its own reset and the run's seed
+        tests.delete();
+        start = 0;
+        for (int i = 0; i <= test_name.len(); i++)
+            if (i == test_name.len() || test_name[i] == ",") begin
+                tests.push_back(test_name.substr(start, i - 1));
+                start = i + 1;
+            end
+        foreach (tests[i]) begin
+            if (i > 0) begin
+                next_test();
+                rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h2545_f491_4f6c_dd1d);
+                void'(rnd());
+            end
+            $display("test %s from cycle %0d", tests[i], cyc);
+            case (tests[i])
+                "workload": test_workload();
+                "latency": test_latency();
+                "reset": test_reset();
+                "spacing": test_spacing();
+                "handshake": test_handshake();
+                "overrun": test_overrun();
+                "tables": test_tables();
+                "saturate": test_saturate();
+                "arith": test_arith();
+                "link_reset": test_link_reset();
+                "overrun_edge": test_overrun_edge();
+                "overrun_load": test_overrun_load();
+                "short_power": test_short_power();
+                "short_sweep": test_short_sweep();
+                default: fail($sformatf("unknown test %s", tests[i]));
+            endcase
+        end
         $display("%0d cycles, %0d configuration words", cyc, words_accepted);
         finish_run();
     end
