@@ -10,10 +10,12 @@ power counters, the normalization pipeline with its tables, the configuration li
 the three stations of a 256-bit snapshot bus. Release 1.0 (below) is routed to GDS at both levels and signed off under signoff's release
 bars: `vcor_part` and `vcor_top` each have SIGNOFF PASS (run v1), and setup and hold close flat across both levels
 with at least 8.8 ps of hold. One own check stays open: the partition pin budgets, where `scan_in` and one
-`scan_out` pin do not keep the planned 30 ps on each side in place (see below). Release 1.1 (in progress, below) works on them by a timing ECO on
-the routed top of release 1.0.
+`scan_out` pin do not keep the planned 30 ps on each side in place (see below). Release 1.1 (in progress, below)
+repairs six faults of the RTL found against the interface document and the hand-off's SDC view, is laid out again
+from the repaired RTL, and closes the pin budgets by the timing ECO on that new top. Its partition is routed and has
+SIGNOFF PASS in a development run; its top is not yet signed off.
 
-The RTL is frozen at commit ab21fce (see below).
+The RTL of release 1.0 is ab21fce; the repaired RTL of release 1.1 is c45a43c (see below).
 
 ![vcor_top layout of run v1: four partitions in two columns, the channels between them, the east column with the normalization pipeline and its memories, port buses by edge](runs/layout.png)
 
@@ -76,14 +78,20 @@ The layout picture above is the top of v1; the partition of v1 is in `runs/layou
 
 ## RTL freeze
 
-The RTL is frozen at commit ab21fce, the last commit that changed `rtl/`. The full runs of this pass (t1 to t4,
+Release 1.0's RTL is commit ab21fce. The full runs of that pass (t1 to t4,
 r2, r3, f1 to f3) called for no RTL change: the only RTL-level finding, the six reserved result bits held at 0, is the
 interface document's own definition and is listed under `[[allow]]`. The closure pass (s3, r4, t7, f4) called for none either: the longest
 readout bus needs 446.5 ps of its 600 ps after the clock balance, below the 570 ps at which the plan adds a
 register stage next to each partition's readout pins; in the release run v1 it needs 498.3 ps (u_part3), still
-below. Later RTL changes need a reason from a
-report, a review or a failing test. The outline that the partition's 54% and the floorplan rules set, for the
-limits:
+below.
+
+Release 1.1 changes the RTL at 7a79ca5 and c45a43c, each change with a bench test that fails on ab21fce's RTL and
+passes on the repair (`runs/b2_repair_benches.rst`): table and grid words that the link held at a reset are written
+(they were lost), `cfg_ready` is low in every cycle in which the link can be cleared, a marker sets the overrun bit
+only when beats are lost, a readout begun with an overrun gives a waiting grid write at most one issue cycle in 16
+(it missed the 1,200-cycle bound at 1,288), power windows are right at spacings of 32 cycles and less, and a counter
+that no sweep reached before a short spacing's marker reads as a count of 0. The outline that the partition's 54%
+and the floorplan rules set, for the limits, is the same for both RTLs:
 
 | Level | Die width | Die height | Die area |
 |---|---|---|---|
@@ -110,43 +118,45 @@ two `[[fault]]` entries for the unit benches.
 
 ## Release 1.1 (in progress)
 
-Release 1.1 keeps release 1.0 as it is built (RTL, partition, views and flow unchanged, so that `make` still
-rebuilds it) and adds a timing ECO on the routed top for the partition pin budgets (`runs/e1_pin_budget_eco.rst`):
+Release 1.1 is release 1.0's design with six faults of the RTL and the hand-off's SDC view repaired, laid out again
+from the repaired RTL, and with the partition pin budgets closed by a timing ECO on the routed top. It is not signed
+off yet.
 
-- `make eco1` (`flow/eco/eco_budgets.tcl`, `mk/eco1.mk`) runs two rounds. Round 1 reads the top's `6_final.odb`,
-  sign-off's SS and FF parasitics of it and the flat pin margins of release 1.0, and works on each pin within 5 ps
-  of a bound: buffers on the pin's private chain are resized, taken out (where the net was already buffered) or
-  added next to an input pin, each change judged at SS and FF together against the bounds plus 15 ps, on the chain's
-  nets estimated with their extracted totals. It legalizes only new and resized cells, routes only their nets and
-  writes `7_eco_r1.*`. Round 2 does the same on round 1's routed result, its own extraction and the flat margins
-  measured on it, and writes `7_eco.odb`, `.def`, `.v`, `.spef` and `.gds`.
-- `signoff/vcor_top_eco1.toml` signs the ECO off with the same locked limits (shared settings in
-  `signoff/vcor_top_base.toml`) and a `[frozen]` table on the 1.0 database (ports, pins, pin order, outline, clock
-  tree, logic), with goals on the frozen figures set from the two plans. `make signoff` builds release 1.0, signs
-  off both levels, applies the ECO, signs it off and runs the own checks on it, with flat hold held to +5 ps.
-  `make handoff` takes the top's views from the ECO.
-- Run v2: a fresh clone of 87ff15c (whose flow equals release 1.0's) built by `make signoff SIGNOFF_ARGS="-j 8
-  --release"` from an empty `build/` in 7 h on 15 cores: SIGNOFF PASS for `vcor_part` (29 checks) and `vcor_top`
-  (30 checks), every own check as in v1 (pin budgets 17 failures, the rest PASS, all 8 bad inputs fail), and every
-  figure read equal to v1's. Release 1.0 has so been built and signed off by one make from an empty folder.
-- Fifth attempt at the pin budgets (development run on run v2's top, 57c55c1): the earlier choose step judged most
-  changes on delays that the timer had kept from before each change (a new wire estimate alone does not make
-  OpenSTA time a net again), which is why its first round left 2 failures and its second moved them. With that
-  fixed, round 1 (52 changes on 14 pins) met every hold budget but left three top sides short (u_part3 `scan_in[1]`
-  at -19.7 ps, where three repeater spans joined into one net routed 70 ps slower than estimated), and round 2 (5
-  changes on those 3 pins) closed them: pin budgets PASS (every pin of every copy keeps 30 ps on both sides, the
-  closest 35.5 ps; every `scan_in` arrives at least 48.0 ps after its copy's mean clock at FF), flat setup +14.9 ps
-  and hold +8.8 ps, on the flow's extraction. `make eco1` in a clone (a copy of v2's build) made both rounds'
-  plans, DEFs and netlists identical to the development run's. `signoff run signoff/vcor_top_eco1.toml -j 8
-  --record` on that database gave SIGNOFF PASS (31 checks; frozen 6 of 6; goals met: 10 cells added, 13 removed,
-  19 resized, 3 moved, 257 nets rerouted), not under the release bars and on inputs copied from v2; the own checks
-  on its files all pass (pin margins equal the flow's to 0.01 ps), and `make handoff` and `make check-handoff`
-  from it pass. Release 1.1's verdict is the release run's, which has not finished.
-- Release run v3: a fresh clone of 6d6cd9e with `build/` a link to an empty folder, `make signoff
-  SIGNOFF_ARGS="-j 8 --release"`, started at 04:20 UTC on 2026-12-27. It builds release 1.0 at both levels, the
-  ECO's two rounds, and signs off `vcor_part`, `vcor_top` and `vcor_top_eco1` with the own checks on the ECO. It
-  had not finished when this was written; it is resumed by the same make at the same commit. The commits after
-  6d6cd9e change documents, records and a report generator only (`scripts/budget_table.py`).
+- RTL (7a79ca5, c45a43c): the repairs above, each with its bench test in the seed-2 runs
+  (`runs/b2_repair_benches.rst`). The interface document states the repaired behaviour: the link's, the result
+  stream's and the snapshot stations' reset cycles counted from `r`, the table-write window in port cycles, the cycle
+  in which a marker acts on the readout (3 after the port) and the FIFO's depth (16 beats and the output register),
+  the grid-write rate of a readout begun with an overrun, the sticky bits at the ports, and the count of a counter
+  that no sweep reached.
+- Partition sign-off entries (3b3b81d): `scan_in` 0.75 ns in and `rd_data` 0.60 ns out, the agreed budgets (they
+  were 0.60 and 0.50). The partition's sign-off on the new layout passes with them (run r5).
+- Hand-off SDC (46debcf): each level's and mode's constraints view is written by `write_sdc` on that level's
+  sign-off netlist and slow-corner SPEF, as plain SDC (the project's SDC sources sign-off's procedures and reads a
+  session variable, so another STA could not read it). `make check-handoff` reads every SDC of the hand-off in a
+  fresh folder with a clean environment, and fails on a `source`, a variable, a warning or a missing port budget;
+  its two new bad inputs were seen failing. It ran on a partition built from 2e1d739 (its files equal sign-off's
+  effective SDC, 459 of 459 commands); the top's view from a routed top has not been written yet.
+- Layout (run r5, `runs/r5_repair_layout.rst`): development run d20 at 7a79ca5 from an empty `build/` routed the
+  partition in 45 minutes on 4 threads with SIGNOFF PASS (29 checks, setup +31.3 ps, hold +9.1 ps, IR 0.20%) and
+  took the top to detailed routing; the one-cycle power fix then changed the top's RTL, so run d21 at c45a43c builds
+  both levels again. Neither top has been signed off.
+- The pin-budget ECO (`make eco1`, `flow/eco/eco_budgets.tcl`, `mk/eco1.mk`) runs two rounds on the routed top.
+  Round 1 reads the top's `6_final.odb`, sign-off's SS and FF parasitics of it and the flat pin margins, and works
+  on each pin within 5 ps of a bound: buffers on the pin's private chain are resized, taken out (where the net was
+  already buffered) or added next to an input pin, each change judged at SS and FF together against the bounds plus
+  15 ps, on the chain's nets estimated with their extracted totals. It legalizes only new and resized cells, routes
+  only their nets and writes `7_eco_r1.*`. Round 2 does the same on round 1's routed result and writes `7_eco.*`.
+  `signoff/vcor_top_eco1.toml` signs it off with the same locked limits, a `[frozen]` table on the routed top and
+  goals on the frozen figures, which were set from the ECO's two plans on release 1.0's top and must be set again
+  from its plans on the new top. `make signoff` builds both levels, signs them off, applies the ECO, signs it off
+  and runs the own checks on it, with flat hold held to +5 ps; `make handoff` takes the top's views from the ECO.
+- The ECO on release 1.0's top (`runs/e1_pin_budget_eco.rst`, fifth attempt, 57c55c1): in a development run on run
+  v2's top it closed every pin budget (every pin of every copy keeps 30 ps on both sides, the closest 35.5 ps; every
+  `scan_in` at least 48.0 ps after its copy's mean clock at FF; flat setup +14.9 ps, hold +8.8 ps), and that
+  database had SIGNOFF PASS with `--record` (31 checks; 10 cells added, 13 removed, 19 resized, 3 moved, 257 nets
+  rerouted). Run v2 (87ff15c) had rebuilt release 1.0 by one `make signoff` from an empty folder with both sign-offs
+  passing and every figure equal to v1's. The release run v3 of that ECO (6d6cd9e) was stopped with the machine
+  before its top finished routing, and release 1.1 now carries the repaired RTL instead.
 - Unit benches of the marker unit and the scale unit's multiplier (`tb/units`, `make units`, `make units-fail`, in
   CI) kill mutants 6 and 16 of the top's draw, each seen failing on its hand-written patch and registered as a
   `[[fault]]` (faults check: 2 of 2 passed); mutants 10, 23 and 95 keep their reasons (`runs/m3_unit_benches.rst`).
@@ -183,7 +193,7 @@ bad input.
 | `make part`, `make top` | both levels through detailed placement |
 | `make gds LEVEL=vcor_part`, `make views LEVEL=vcor_part`, `make gds LEVEL=vcor_top` | a level to GDS; the partition's views for the top (about 35 minutes for the partition on 4 threads and about 4 hours for the top on 8) |
 | `make signoff` | every level from a clean checkout to GDS, the pictures, signoff of both levels and the project's own checks (run v1: about 35 minutes for the partition, 4 hours for the top, 35 minutes of sign-off and 20 of own checks on 15 cores); `SIGNOFF_ARGS="-j 8 --release"` applies the release bars, and `--record` must be given in a run of its own |
-| `make eco1` | the pin-budget ECO of release 1.1 on the routed top of release 1.0 (`build/vcor_top/7_eco.*`); it needs sign-off's run of the top (`build/signoff/vcor_top`) |
+| `make eco1` | the pin-budget ECO of release 1.1 on the routed top (`build/vcor_top/7_eco.*`); it needs sign-off's run of the top (`build/signoff/vcor_top`) |
 | `make report-port-skew` | the clock arrivals of the top's port registers on sign-off's slow parasitics, with the clock paths of the extremes |
 | `make units`, `make units-fail` | the unit benches of `tb/units` on the RTL, and on copies with each mutant patch, where each must fail |
 | `make handoff`, `make check-handoff` | the hand-off views in `build/handoff/` from the signed-off databases (assembled GDS, flat netlist, partition abstract with pin order, budgets and Liberty, SPEF, SDC; the top's from the ECO, `HANDOFF_TOP_STAGE=6_final` for release 1.0's), and a check that opens each |
