@@ -19,9 +19,17 @@ copy's parasitics by instance path, closes at both corners in both modes (v1: se
 closed: the partition pin budgets, where u_part2's ``scan_in`` and u_part3's ``scan_out[2]`` keep less than the
 planned 30 ps on the top's side at the slow corner in ``func``, and u_part1's and u_part3's ``scan_in`` arrive
 before the 40 ps hold budget at the fast corner (below); these are margins of the plan between the two levels, not
-timing failures, since flat timing passes. Release 1.1's ECO on the top meets them in a development run (below,
-"After release 1.1's ECO"); its release run has not finished, so release 1.1 is not signed off. The DRC deck samples windows (152 of the top's 759 and 36 of the
+timing failures, since flat timing passes. Release 1.1's ECO on the top met them in a development run on release
+1.0's top (below, "After release 1.1's ECO"). The DRC deck samples windows (152 of the top's 759 and 36 of the
 partition's 100 in each draw; v1 adds two more draws at each level).
+
+Release 1.1 is not signed off. Its RTL differs from release 1.0's where the interface document has been corrected:
+the configuration link writes every table and grid word that it accepted before a reset, a marker sets the overrun
+bit only when beats are lost, a readout begun with an overrun gives a waiting grid write at most one issue cycle in
+16, and at out-of-range spacings below 496 cycles the power windows and the unswept counters' counts are as the
+interface document gives them. Both levels are being laid out again from that RTL (run r5); the partition has
+SIGNOFF PASS in a development run (setup +31.3 ps, hold +9.1 ps, drop 0.20%), and the figures of the top and of the
+ECO below are still those of release 1.0's layout.
 
 Hand-off views
 --------------

@@ -388,3 +388,23 @@ are placement estimates. Area is the standard-cell area without taps. A record o
      - 0
      - 0
      - --
+   * - `b2 <b2_repair_benches.rst>`_
+     - 2e1d739, 7a79ca5, c45a43c
+     - vcor_top
+     - bench: the five new tests fail on 2e1d739, short_power fails at a 1-cycle spacing on 7a79ca5, all pass on c45a43c
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - `r5 <r5_repair_layout.rst>`_
+     - 7a79ca5
+     - vcor_part
+     - d20: routed from an empty build, signoff PASS (29 checks, not the release bars)
+     - +31.3
+     - 0
+     - +9.1 (fast)
+     - 0
+     - 0
+     - 4,541
