@@ -28,7 +28,7 @@ the configuration link writes every table and grid word that it accepted before 
 bit only when beats are lost, a readout begun with an overrun gives a waiting grid write at most one issue cycle in
 16, and at out-of-range spacings below 496 cycles the power windows and the unswept counters' counts are as the
 interface document gives them. Both levels are being laid out again from that RTL (run r5); the partition has
-SIGNOFF PASS in a development run (setup +31.3 ps, hold +9.1 ps, drop 0.20%), and the figures of the top and of the
+SIGNOFF PASS in a development run (setup +32.8 ps, hold +8.8 ps, drop 0.20%), and the figures of the top and of the
 ECO below are still those of release 1.0's layout.
 
 Hand-off views

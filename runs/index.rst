@@ -408,3 +408,13 @@ are placement estimates. Area is the standard-cell area without taps. A record o
      - 0
      - 0
      - 4,541
+   * - `r5 <r5_repair_layout.rst>`_
+     - c45a43c (bench of e6a0761)
+     - vcor_part
+     - d21: routed from an empty build, signoff PASS (29 checks, not the release bars), release 1.1's RTL
+     - +32.8
+     - 0
+     - +8.8 (fast)
+     - 0
+     - 0
+     - 4,528

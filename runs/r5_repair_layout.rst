@@ -40,6 +40,32 @@ The sdc and slack checks pass against the restored entries. Against release 1.0'
 equivalent at the ports (``b2_repair_benches.rst``). This sign-off ran the bench as it was at 7a79ca5, before the
 new tests.
 
+Partition of d21
+----------------
+
+c45a43c's partition gave 31,272 cells after synthesis and 4,517 registers, 54.60% starting utilization on the same
+die, and routed with 0 markers (stage times: floorplan 19 s, scan 6, global placement 48, detailed placement 19,
+clock tree 99, global route 334, detailed route and ECO 1,302, final 32; the top of d20 ran beside it). Its sign-off
+ran from a clone of e6a0761, whose bench has the new tests and whose partition RTL equals c45a43c's, on d21's
+files: ``signoff run signoff/vcor_part.toml -j 4``:
+
+.. code-block:: text
+
+   SIGNOFF PASS vcor_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... synth_cells=31272 die_area_um2=9343.2 cell_area_um2=4528.3 wire_length_um=1.2511e+05
+            power_mw=23.588 setup_slack_ns=0.032776 hold_slack_ns=0.008814 timed_endpoints=18308 exceptions=4
+   slack output_setup/func/SS  0.032776 ns, counts[1582]$_DFF_P_/QN to scan_out[1]
+   slack hold/func/FF          0.008814 ns, u_accumulate.readout_en$_SDFF_PN0_/QN to u_acc1.u_mem/ce_in
+   clocks port_skew/func/SS    0.0057541 ns (at most 0.05), 0 of 147 port registers over
+   clocks slew/func/TT         38.7 ps (at most 60)
+   ir drop/VDD                 0.19957 % (at most 1)
+   coverage                    lines 100 %, branches 100 %
+   mutants                     all 30 of 30, control 19 of 20 (survivor 110: u_accumulate.readout_en stuck at 1)
+   bench                       15 of 15, the new tests among them; gatesim 24 of 24
+
+This is the partition of release 1.1's RTL. It has not run under the release bars (``--release``), which a release
+run gives.
+
 Top of d20
 ----------
 

@@ -13,7 +13,7 @@ with at least 8.8 ps of hold. One own check stays open: the partition pin budget
 `scan_out` pin do not keep the planned 30 ps on each side in place (see below). Release 1.1 (in progress, below)
 repairs six faults of the RTL found against the interface document and the hand-off's SDC view, is laid out again
 from the repaired RTL, and closes the pin budgets by the timing ECO on that new top. Its partition is routed and has
-SIGNOFF PASS in a development run; its top is not yet signed off.
+SIGNOFF PASS in a development run (run r5); its top is not yet signed off.
 
 The RTL of release 1.0 is ab21fce; the repaired RTL of release 1.1 is c45a43c (see below).
 
@@ -139,7 +139,9 @@ off yet.
 - Layout (run r5, `runs/r5_repair_layout.rst`): development run d20 at 7a79ca5 from an empty `build/` routed the
   partition in 45 minutes on 4 threads with SIGNOFF PASS (29 checks, setup +31.3 ps, hold +9.1 ps, IR 0.20%) and
   took the top to detailed routing; the one-cycle power fix then changed the top's RTL, so run d21 at c45a43c builds
-  both levels again. Neither top has been signed off.
+  both levels again. d21's partition, the partition of release 1.1, has SIGNOFF PASS (29 checks, with the new
+  tests: setup +32.8 ps, hold +8.8 ps, IR 0.20%, coverage 100% of lines and branches, mutants 30 of 30 and 19 of
+  20), not under the release bars. Neither top has been signed off.
 - The pin-budget ECO (`make eco1`, `flow/eco/eco_budgets.tcl`, `mk/eco1.mk`) runs two rounds on the routed top.
   Round 1 reads the top's `6_final.odb`, sign-off's SS and FF parasitics of it and the flat pin margins, and works
   on each pin within 5 ps of a bound: buffers on the pin's private chain are resized, taken out (where the net was
