@@ -33,10 +33,12 @@ The word ``{rst_n, smp_frame, smp_data}`` moves through S1 (``vcor_ingress``), S
 destination's input register) and S4 (the increment register), and the counters hold sample ``t``'s contribution in
 cycle ``t + 5``. The marker bit is cleared at every stage whose reset bit is active. Each destination uses the reset
 bit of its own S3 stage (``rst_s3_n``) as the reset of everything that acts on the marker, which in the top is
-``vcor_power`` and ``vcor_readout``. The link, stream and snapshot stations use the S1 reset bit (``rst_s1_n``).
+``vcor_power`` and ``vcor_readout``. The link, stream and snapshot stations use the S1 reset bit (``rst_s1_n``). The
+link only stops accepting on it, writes the words it holds, and is cleared by ``link_clear`` in the first cycle in
+which ``rst_s1_n`` is high again, which also clears the grid write pipeline in ``vcor_norm``.
 
-Every clock gate has ``en`` forced high while the reset of the logic behind it is active, and ``test_en`` tied to
-``test_mode``.
+Every clock gate has ``en`` forced high while the reset of the logic behind it is active (in the link, while
+``link_clear`` is high), and ``test_en`` tied to ``test_mode``.
 
 Wrappers
 --------
@@ -62,7 +64,7 @@ Signal           Bits  Meaning
 ================ ===== =========================================================================
 ``mark_s3``      1     marker of port cycle ``m``, high in cycle ``m + 3``
 ``rst_s3_n``     1     reset bit of the same word
-``pw_valid``     1     high in cycles ``m + 5 + r`` for ``r`` = 0 to 31
+``pw_valid``     1     high in cycles ``m + 5 + r`` for ``r`` = 0 to 31, until the next marker cancels the rest
 ``pw_receiver``  5     ``r``
 ``pw_magnitude`` 32    receiver ``r``'s magnitude count for cycles ``m_prev + r`` to ``m + r - 1``
 ``pw_sign``      32    receiver ``r``'s sign count over the same cycles
@@ -82,8 +84,9 @@ Signal             Bits  Meaning
 ``tbl_grid``       1     1 grid, 0 inverse-error-function table
 ``tbl_addr``       10    grid point ``32r + t``, or table entry
 ``tbl_data``       32    the word
-``tbl_ack``        1     from the readout: the waiting write is taken this cycle
+``tbl_ack``        1     from the readout: the waiting write is taken this cycle (at once while ``rst_s1_n`` is low)
 ``tbl_partial``    1     a table packet has been started and not finished
+``link_clear``     1     one-cycle pulse in the first cycle after the link's reset: clears the grid write pipeline
 ================== ===== ==========================================================================
 
 Scale and coefficient pipelines
@@ -105,7 +108,9 @@ Port                     Bits   Meaning
 ``in_count``             32     the count, two's complement
 ``in_ta``, ``in_tb``     14     the two ratios
 ``in_tag``               TAG_W  carried to ``out_tag`` unchanged (parameter ``TAG_W``)
-``grid_we``              1      a grid write; only in a cycle with ``in_valid`` low
+``grid_we``              1      a grid write; only in a cycle with ``in_valid`` low, except while the link is in
+                                reset, when no count that enters reaches the port
+``grid_clear``           1      clears the grid write pipeline (``link_clear``)
 ``grid_addr``            10     grid point ``32r + t``
 ``grid_wdata``           32     the grid word
 ``out_valid``            1      ``in_valid`` delayed by ``LATENCY``

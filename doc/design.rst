@@ -93,14 +93,19 @@ after reset is not reported at all.
 
 Every bank swap is followed by one sweep frame in which each sweep writes its value without adding, which clears the
 stale bank. The finished bank is final once the writes pending at the swap have drained, within 8 cycles of the
-marker reaching the partition, and it is only read until the next marker.
+marker reaching the partition, and it is only read until the next marker. When the next marker comes before that
+first frame ends (a spacing below 496 cycles, out of range), the counters that the frame did not reach still hold
+older sums, so the accumulator counts the counters that the frame wrote and returns 0 for the others, the count of a
+counter that no sweep reached.
 
 Power windows
 ~~~~~~~~~~~~~
 
 The power counters need no sweep. Receiver ``r`` is read and restarted ``r`` cycles after the marker, so its window
 runs from ``r`` cycles after one marker to ``r - 1`` cycles after the next, exactly the spacing for every spacing,
-including the first after a change.
+including the first after a change. At a spacing of 32 cycles or less the previous marker's reads would still be due
+when the new ones begin, so a marker cancels them (their restarts stay), and at a spacing of one cycle a read meets
+the previous marker's restart of its counter and takes that cycle's increment alone.
 
 Readout schedule
 ~~~~~~~~~~~~~~~~
@@ -280,7 +285,8 @@ Clock gates are ``clock_gate`` instances (ICGx1_ASAP7_75t_R) in the top. They ho
 tables' write paths, the threshold registers, the normalization pipeline and the FIFO, which are idle outside the
 readout. The FIFO's gate stays open while the FIFO holds a beat. The counters and the sweep are never gated. Every
 gate takes its test enable from ``test_mode`` and has its enable forced high while the reset of the logic behind it is
-active, because a synchronous reset cannot clear a register whose clock is stopped.
+active (in the configuration link, in the cycle in which its state is cleared), because a synchronous reset cannot
+clear a register whose clock is stopped.
 
 Every flop is a scan flop. Each partition has 4 chains and the top has 4, and each chain has its own pair of top
 ports, 20 pairs in all (numbering in the interface document, section Top-level ports). The RTL carries the scan ports
@@ -312,7 +318,11 @@ Reset
 
 ``rst_n`` is synchronous, active low, and must stay low for at least 8 cycles. It travels in the sample word, so the
 link, the result stream and the snapshot stations use the reset bit of S1, while the counters, the sweep, the power
-counters and the readout use the bit of their own S3 stage and leave reset on the same sample. Every clock gate is
-open during reset, so each unit sees the full 8 cycles with its clock running. A reset clears the sticky bits, the
-registers, the spacing history and the integration number, drops a partly received packet and the snapshot beats in
-flight, and leaves the tables as they are. The cycle-by-cycle behaviour is in the interface document, section Reset.
+counters and the readout use the bit of their own S3 stage and leave reset on the same sample. The link stops
+accepting words when its S1 bit falls but finishes the words it holds, and the readout takes each of their table
+writes at once, so that no accepted word is lost. At most four words are held, so they are written within four
+cycles, and the link's state and the grid write pipeline are cleared in the first cycle after the S1 bit rises. Every
+other clock gate is open during reset, so each unit sees the full 8 cycles with its clock running. A reset clears the
+sticky bits, the registers, the spacing history and the integration number, drops the rest of a partly received
+packet and the snapshot beats in flight, and leaves the tables as they are. The cycle-by-cycle behaviour is in the
+interface document, section Reset.
