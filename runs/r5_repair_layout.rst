@@ -71,4 +71,82 @@ Top of d20
 
 Synthesis gave 37,326 cells (37,300). After detailed placement 40,352 cells, after the clock tree 47,676 (62.65%
 utilization, SLVT 7.15%), with setup +6.0 ps at SS and hold +13.1 ps at FF after the tree's repair. Global route
-(763 s) ended at setup +3.6 ps (SS) and hold +6.3 ps (FF) after its repair. The clock tree took 601 s.
+(763 s) ended at setup +3.6 ps (SS) and hold +6.3 ps (FF) after its repair. The clock tree took 601 s, detailed
+route with the flow's post-route ECO and its second route 9,167 s (0 markers after the ECO), the hold swap 96 s and
+the final report 56 s: 3 h 7 min from synthesis to the picture, against 4 h for v1's top. The final report on the
+flow's extraction:
+
+.. code-block:: text
+
+   standard_cells 49302   cell_area_um2 6966.1   utilization_pct 62.92   slvt_pct 6.91
+   func   corner slow setup_ps 7.7 tns_ps 0.0 hold_ps 37.4
+          corner fast setup_ps 200.7 tns_ps 0.0 hold_ps 13.1
+   shift  corner slow setup_ps 4531.7          hold_ps 37.4
+
+Release 1.0's top (v1) ended with 49,554 cells, SLVT 8.14% and setup +14.9 ps at sign-off. This top carries the
+one-cycle power read of 7a79ca5, which c45a43c corrects, so it is a development layout; d21 builds the top of
+release 1.1.
+
+``signoff run signoff/vcor_top.toml -j 8`` on d20's top, from the d20 clone (7a79ca5, so the bench without the new
+tests), with d20's partition sign-off as the level below:
+
+.. code-block:: text
+
+   SIGNOFF FAIL vcor_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, rebuilt
+   figures: ... synth_cells=37317 die_area_um2=74401 cell_area_um2=6966.1 wire_length_um=4.225e+05 power_mw=129.03
+            setup_slack_ns=0.007904 hold_slack_ns=0.013123 timed_endpoints=35792 exceptions=4
+   slack setup/func/SS      0.007904 ns, res_ready to u_readout.u_fifo.u_output_gate.u_icg/ENA
+   slack hold/func/FF       0.013123 ns, u_readout.u_norm.valid[2]$_SDFF_PN0_/QN to u_readout.u_norm.write_data[3]$_DFF_P_/SI
+   clocks port_skew/func/SS 0.037161 ns (at most 0.05), u_cfg.u_skid.second[11]$_DFF_P_/CLK at 0.3894, mean 0.4265
+   clocks slew/func/TT      45.4 ps (at most 60)
+   ir drop/VDD, VSS         1.2174 %, 1.4077 % (at most 2)
+   electrical slew/func/SS  0 pins over; worst snp_data_station2[176]$_DFF_P_/D 0.3193 ns (at most 0.32)
+   mutants all              83.333 % (at least 85), 25 of 30 caught
+           survivors 6, 10 (u_part1.u_accumulate.readout_limit[0] stuck at 1), 11, 16, 23;
+           control 95, 101, 111 (the constant 15 of 'slot_gap <= 4'd15' with bit 0 inverted)
+
+Every layout, timing, power and DRC check passes. The mutant check fails because this bench is 7a79ca5's: the draw
+of that RTL has two mutants on the new logic that no test then reached. CI at 9044eb1 (c45a43c's RTL with the new
+tests) passed the mutant check (26 of 30, 18 of 20), on a draw of c45a43c's RTL, which need not hold the same
+mutants. Even so, both survivors show gaps in the new tests: short_sweep's spacings of 422, 421 and 494 cycles
+leave 211, 211 and 247 counters swept, all odd, so ``readout_limit[0]`` stuck at 1 changes nothing, and a grid write
+every 15 cycles may pass overrun_load's rate check. The port-register skew is 37.2 ps at SS (release 1.0: 48.7 ps),
+and setup is 7.9 ps, on the path from ``res_ready`` to the output register's clock gate.
+
+``make check-own`` in the d20 clone, on sign-off's files of both levels:
+
+.. code-block:: text
+
+   FOUR-STATE PASS: 5596 cycles after a 8-cycle reset, 2112 result beats, 2796 snapshot beats
+   PASS partition starting utilization 54.18%, target 54% within 1 point
+   PASS part SLVT 8.11%, top SLVT 6.91%, limit 32%; top outline 329.6 x 225.7 um, ratio 1.460; channels 10.044, 11.880 um
+   flat_setup_wns_ns.func.slow 0.0176     flat_hold_wns_ns.func.slow 0.0324
+   flat_setup_wns_ns.func.fast 0.2061     flat_hold_wns_ns.func.fast 0.0093
+   flat_setup_wns_ns.shift.slow 4.5317    flat_hold_wns_ns.shift.fast 0.0093
+   PASS flat timing: no negative setup or hold slack in func, shift at slow, fast
+   FAIL pin budget func slow u_part2 scan_in top side: input scan_in[0] takes 745.2 ps of 750 ps and leaves 4.8 ps
+   FAIL pin budget func slow u_part2 scan_out top side: output scan_out[0] takes 777.0 ps of 800 ps and leaves 23.0 ps
+   FAIL pin budget func slow u_part3 scan_out top side: output scan_out[1] takes 775.5 ps of 800 ps and leaves 24.5 ps
+   FAIL pin budgets: 3 failures
+
+The new layout leaves three pin-budget failures on the top's side (release 1.0's v1 had 17), every hold budget met;
+this is what the pin-budget ECO takes on.
+
+Hand-off on d20
+---------------
+
+A clone of HEAD (fe6f5e6 and later, with the hand-off's SDC writer of 46debcf) ran ``make handoff`` and ``make
+check-handoff`` on d20's files (``HANDOFF_PART_DIR``, ``HANDOFF_TOP_DIR`` and the two sign-off folders pointing into
+d20's build, ``HANDOFF_TOP_STAGE=6_final``):
+
+.. code-block:: text
+
+   vcor_part.func: 298 port delays, 2 exceptions      vcor_top.func: 1572 port delays, 2 exceptions
+   PASS abstract: vcor_part.lef 152 pins as in 6_final.odb, ... budgets func shift as signed off
+   PASS parasitics: vcor_top and vcor_part SPEF at slow, typical, fast read on the flat netlist ...
+   PASS constraints: 6 SDC files plain, read in a fresh folder and a clean environment at slow and fast on the flat
+        netlist without a warning, every exception under its reason, every port but the clock with -max and -min delays
+   check-handoff: 5 of 5 views pass
+
+So the top's SDC view written from a routed netlist and its SPEF has now run: 1,573 ``-reference_pin`` lines in
+``vcor_top.func.sdc``, one for each delay and one in the header.

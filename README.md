@@ -134,14 +134,18 @@ off yet.
   sign-off netlist and slow-corner SPEF, as plain SDC (the project's SDC sources sign-off's procedures and reads a
   session variable, so another STA could not read it). `make check-handoff` reads every SDC of the hand-off in a
   fresh folder with a clean environment, and fails on a `source`, a variable, a warning or a missing port budget;
-  its two new bad inputs were seen failing. It ran on a partition built from 2e1d739 (its files equal sign-off's
-  effective SDC, 459 of 459 commands); the top's view from a routed top has not been written yet.
+  its two new bad inputs were seen failing. On d20's routed and signed-off databases (run r5) `make handoff` and
+  `make check-handoff` pass, 5 of 5 views, with every one of the top's 1,572 port delays naming its reference pin.
 - Layout (run r5, `runs/r5_repair_layout.rst`): development run d20 at 7a79ca5 from an empty `build/` routed the
   partition in 45 minutes on 4 threads with SIGNOFF PASS (29 checks, setup +31.3 ps, hold +9.1 ps, IR 0.20%) and
   took the top to detailed routing; the one-cycle power fix then changed the top's RTL, so run d21 at c45a43c builds
   both levels again. d21's partition, the partition of release 1.1, has SIGNOFF PASS (29 checks, with the new
   tests: setup +32.8 ps, hold +8.8 ps, IR 0.20%, coverage 100% of lines and branches, mutants 30 of 30 and 19 of
-  20), not under the release bars. Neither top has been signed off.
+  20), not under the release bars. d20's top (3 h 7 min from synthesis, 49,302 cells) passes every layout, timing,
+  power and DRC check of sign-off (setup +7.9 ps, hold +13.1 ps, port-register skew 37.2 ps against release 1.0's
+  48.7, IR 1.22% and 1.41%) and fails only the mutant check (25 of 30), since that run's bench was 7a79ca5's,
+  without the new tests; flat timing closes (setup +17.6 ps, hold +9.3 ps) and the pin budgets leave 3 failures on
+  the top's side (release 1.0: 17), for the ECO. d21's top, release 1.1's, was still in detailed routing.
 - The pin-budget ECO (`make eco1`, `flow/eco/eco_budgets.tcl`, `mk/eco1.mk`) runs two rounds on the routed top.
   Round 1 reads the top's `6_final.odb`, sign-off's SS and FF parasitics of it and the flat pin margins, and works
   on each pin within 5 ps of a bound: buffers on the pin's private chain are resized, taken out (where the net was
