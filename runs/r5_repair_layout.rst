@@ -128,6 +128,9 @@ and setup is 7.9 ps, on the path from ``res_ready`` to the output register's clo
    FAIL pin budget func slow u_part2 scan_out top side: output scan_out[0] takes 777.0 ps of 800 ps and leaves 23.0 ps
    FAIL pin budget func slow u_part3 scan_out top side: output scan_out[1] takes 775.5 ps of 800 ps and leaves 24.5 ps
    FAIL pin budgets: 3 failures
+   SCAN PASS: 4 chains, 4517 flops, 1194 cycles, 4780 bits checked, 4 capture edges        (partition)
+   SCAN PASS: 20 chains, 26391 flops, 2145 cycles, 42920 bits checked, 4 capture edges     (top and four copies)
+   check-own: failed: check-budgets
 
 The new layout leaves three pin-budget failures on the top's side (release 1.0's v1 had 17), every hold budget met;
 this is what the pin-budget ECO takes on.
