@@ -2841,9 +2841,13 @@ module vcor_tb;
 
     // a readout begun with an overrun that grid writes take cycles from
     function automatic void expect_load_readout(int number, bit grid_only);
-        int s;
-        int taken;
-        int readout;
+        int     s;
+        int     taken;
+        int     readout;
+        int     excess;
+        int     first;
+        int     last;
+        longint accepted[$];
         s = record_of(number);
         if (s < 0 || !done_cycle.exists(number)) begin
             fail($sformatf("overrun_load: integration %0d was not read out in full", number));
@@ -2854,18 +2858,30 @@ module vcor_tb;
         // The last beat is issued at most ISSUE_SPAN cycles before it leaves with res_ready high, and grid writes
         // may run at full rate after that.
         readout = done_readout[number] - MARKER_ACTS - ISSUE_SPAN;
-        taken = 0;
         foreach (accept_cycle[i])
             if (accept_cycle[i] >= rec_marker[s] + MARKER_ACTS && accept_cycle[i] < rec_marker[s] + MARKER_ACTS + readout)
-                taken++;
+                accepted.push_back(accept_cycle[i]);
+        taken = accepted.size();
+        // words i + 1 to j each follow a write, one in 16 cycles at most, and one may follow a write of the last readout
+        excess = 0;
+        first = 0;
+        last = 0;
+        for (int i = 0; i < taken; i++)
+            for (int j = i + 1; j < taken; j++)
+                if (j - i - int'((accepted[j] - accepted[i]) / 16) > excess) begin
+                    excess = j - i - int'((accepted[j] - accepted[i]) / 16);
+                    first = i;
+                    last = j;
+                end
         $display("integration %0d: last beat %0d cycles after its marker, %0d words accepted in the first %0d cycles of its readout",
                  number, done_readout[number], taken, readout);
         if (taken < 5)
             fail($sformatf("overrun_load: %0d configuration words accepted during the readout of integration %0d, which began with an overrun",
                            taken, number));
-        if (grid_only && taken > readout / 16 + 5)
-            fail($sformatf("overrun_load: %0d grid words accepted in the first %0d cycles of the readout of integration %0d, more than one in 16",
-                           taken, readout, number));
+        if (grid_only && excess > 1)
+            fail($sformatf("overrun_load: %0d grid words accepted in the %0d cycles from %0d to %0d cycles after the marker of integration %0d, more than one in 16 in a readout begun with an overrun",
+                           last - first + 1, accepted[last] - accepted[first] + 1, accepted[first] - rec_marker[s],
+                           accepted[last] - rec_marker[s], number));
         if (rec_log_next[s] == rec_log_start[s])
             fail($sformatf("overrun_load: no coefficient of integration %0d read a grid point written during its readout",
                            number));
@@ -3021,13 +3037,13 @@ module vcor_tb;
 
     // spacings shorter than a sweep frame
     task automatic test_short_sweep();
-        int     spacings[3];
-        int     preceding[3];
+        int     spacings[5];
+        int     preceding[5];
         longint m;
         longint short_marker;
         int     number;
-        spacings = '{422, 421, 494};
-        preceding = '{2048, 2048, 2480};
+        spacings = '{422, 421, 494, 420, 300};
+        preceding = '{2048, 2048, 2480, 2048, 2048};
         random_classes();
         start_run(reciprocal_word(2048, 1'b0));
 
