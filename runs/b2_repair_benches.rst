@@ -101,3 +101,25 @@ test can reach:
 
 Before the one-cycle repair, the partition's sign-off at 7a79ca5 also showed two uncovered lines
 (``rtl/vcor_part_accumulate.sv`` 103 and 104), a branch that no sweep can reach; c45a43c removes it.
+
+Two gaps found by d20's mutants
+-------------------------------
+
+d20's top sign-off (``r5_repair_layout.rst``) ran 7a79ca5's bench, without these tests, and two of its survivors were
+on the new logic: the swept-counter limit's bit 0 stuck at 1, and the constant of ``slot_gap <= 4'd15`` with bit 0
+inverted (a grid slot every 15 cycles). Checked against the new tests, both showed gaps: short_sweep's spacings left
+only odd swept counts (211, 211, 247), and overrun_load allowed ``readout / 16 + 5`` grid words, which the 15-cycle
+slot met exactly (74). 5dd76b3 adds spacings of 420 and 300 cycles (210 and 150 counters swept, the longest unswept
+gap 980 cycles) and checks at least ``16 (j - i - 1)`` cycles between the i-th and j-th grid words of such a readout.
+On copies of the RTL with each mutation:
+
+.. code-block:: text
+
+   short_sweep: spacing 420 (integration 17, markers at 87510 and 87930): 4 of the 152 coefficients of counters
+                that no sweep reached differ (partition 0 counter 210 read -12040, a count of 0 gives 0)
+   overrun_load: 66 grid words accepted in the 976 cycles from 10 to 985 cycles after the marker of integration 4,
+                 more than one in 16 in a readout begun with an overrun
+
+The limit mutant also fails short_power on that copy, whose spacings of 32, 31 and 16 leave even counts; whether
+9044eb1's bench caught it there was not run. On the RTL the twelve runs pass, and short_sweep's run grew from 86,580
+to 99,588 cycles.

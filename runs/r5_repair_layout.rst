@@ -110,7 +110,7 @@ of that RTL has two mutants on the new logic that no test then reached. CI at 90
 tests) passed the mutant check (26 of 30, 18 of 20), on a draw of c45a43c's RTL, which need not hold the same
 mutants. Even so, both survivors show gaps in the new tests: short_sweep's spacings of 422, 421 and 494 cycles
 leave 211, 211 and 247 counters swept, all odd, so ``readout_limit[0]`` stuck at 1 changes nothing, and a grid write
-every 15 cycles may pass overrun_load's rate check. The port-register skew is 37.2 ps at SS (release 1.0: 48.7 ps),
+every 15 cycles passed overrun_load's rate check. 5dd76b3 closes both gaps (``b2_repair_benches.rst``). The port-register skew is 37.2 ps at SS (release 1.0: 48.7 ps),
 and setup is 7.9 ps, on the path from ``res_ready`` to the output register's clock gate.
 
 ``make check-own`` in the d20 clone, on sign-off's files of both levels:
