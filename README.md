@@ -144,8 +144,10 @@ off yet.
   20), not under the release bars. d20's top (3 h 7 min from synthesis, 49,302 cells) passes every layout, timing,
   power and DRC check of sign-off (setup +7.9 ps, hold +13.1 ps, port-register skew 37.2 ps against release 1.0's
   48.7, IR 1.22% and 1.41%) and fails only the mutant check (25 of 30), since that run's bench was 7a79ca5's,
-  without the new tests (its two survivors on the new logic showed gaps in two new tests, which 5dd76b3 closes); flat timing closes (setup +17.6 ps, hold +9.3 ps) and the pin budgets leave 3 failures on
-  the top's side (release 1.0: 17), for the ECO. d21's top, release 1.1's, was still in detailed routing.
+  without the new tests (its two survivors on the new logic showed gaps in two new tests, which 5dd76b3 closes).
+  Its flat timing closes (setup +17.6 ps, hold +9.3 ps), the scan shift passes through all 20 chains, and the pin
+  budgets leave 3 failures on the top's side (release 1.0: 17), for the ECO. d21's top, release 1.1's, had not
+  finished detailed routing; make resumes it from its global route.
 - The pin-budget ECO (`make eco1`, `flow/eco/eco_budgets.tcl`, `mk/eco1.mk`) runs two rounds on the routed top.
   Round 1 reads the top's `6_final.odb`, sign-off's SS and FF parasitics of it and the flat pin margins, and works
   on each pin within 5 ps of a bound: buffers on the pin's private chain are resized, taken out (where the net was
