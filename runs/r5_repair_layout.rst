@@ -153,3 +153,23 @@ d20's build, ``HANDOFF_TOP_STAGE=6_final``):
 
 So the top's SDC view written from a routed netlist and its SPEF has now run: 1,573 ``-reference_pin`` lines in
 ``vcor_top.func.sdc``, one for each delay and one in the header.
+
+Pin-budget ECO on d20's top (round 1, started)
+----------------------------------------------
+
+``make eco1`` in the d20 clone (the ECO's scripts are as at 57c55c1), on d20's top and its sign-off files. The
+margins step read the three failures above; the choose step (within 5 ps of a bound, guards of 15 ps) planned 10
+changes on 5 pins, each estimated to leave the pin inside its bounds:
+
+.. code-block:: text
+
+   u_part0 scan_in[2]   top 69.6, hold 3.1 ps     insert BUFx16f at the pin, resize input5836   now top 49.3, hold 19.3
+   u_part2 scan_in[0]   top 4.8, hold 51.2        remove one repeater, resize the other         now top 58.3, hold 34.5
+   u_part2 scan_in[1]   top 33.0, hold 36.7       remove one repeater, resize the other         now top 64.6, hold 29.2
+   u_part2 scan_out[0]  top 23.1                  remove wire13307, resize place5724            now top 88.1
+   u_part3 scan_out[1]  top 24.5                  remove wire1538, resize place5719             now top 101.7
+
+(u_part0 ``scan_in[2]`` is within 5 ps of its hold guard, not failing.) Against release 1.0's top, whose round 1
+planned 52 changes on 14 pins, this top needs far fewer. The apply step and round 2 had not finished when these runs
+ended, and the ECO's sign-off goals, set from release 1.0's plans (at most 10 cells added, 13 removed, 19 resized),
+are still to be set from the plans on release 1.1's top (d21).
