@@ -169,7 +169,7 @@ changes on 5 pins, each estimated to leave the pin inside its bounds:
    u_part2 scan_out[0]  top 23.1                  remove wire13307, resize place5724            now top 88.1
    u_part3 scan_out[1]  top 24.5                  remove wire1538, resize place5719             now top 101.7
 
-(u_part0 ``scan_in[2]`` is within 5 ps of its hold guard, not failing.) Against release 1.0's top, whose round 1
+(u_part0 ``scan_in[2]`` passes, 3.1 ps after its 40 ps hold budget, and is taken because that is inside the guard.) Against release 1.0's top, whose round 1
 planned 52 changes on 14 pins, this top needs far fewer. The apply step and round 2 had not finished when these runs
 ended, and the ECO's sign-off goals, set from release 1.0's plans (at most 10 cells added, 13 removed, 19 resized),
 are still to be set from the plans on release 1.1's top (d21).
