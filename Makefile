@@ -277,12 +277,16 @@ picture-eco1:
 	  -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd in_def=build/vcor_top/7_eco.def \
 	  -rd lefs="$(MACRO_LEFS)" -rd out_png=build/vcor_top/layout_eco1.png -rd width=1200
 
-# The top's feed points in signoff/vcor_top.toml against the floorplan's, and
+# The top's feed points in signoff/vcor_top_base.toml (which both top configurations include) against the floorplan's, and
 # the same check on a moved point, which must fail
 check-power-sources:
 	python3 scripts/power_sources.py --check
 check-power-sources-fail:
-	! python3 scripts/power_sources.py --check --generated tests/cases/power_sources_moved.toml
+	@mkdir -p build; python3 scripts/power_sources.py --check --generated tests/cases/power_sources_moved.toml \
+	  > build/power_sources_fail.log 2>&1; status=$$?; cat build/power_sources_fail.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL power sources VSS: .* first difference at point 0$$' build/power_sources_fail.log; then \
+	  echo "PASS moved feed point fails as expected"; \
+	else echo "FAIL check-power-sources-fail: the moved feed point did not fail for its difference"; exit 1; fi
 
 # CI: the partition through global placement, then the checks. It fails on a
 # constraint name that matches nothing, an unconstrained endpoint, an illegal

@@ -19,7 +19,7 @@ run_step() {
 
 JOBS=${CI_JOBS:-5}
 FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}
-steps=(configurations model-tests formal units units-fail signoff-top-function signoff-part-function four-state flow-partition early-part synth-top early-top)
+steps=(configurations model-tests formal units units-fail power-sources-fail signoff-top-function signoff-part-function four-state flow-partition early-part synth-top early-top)
 
 # Function checks in the background
 run_step signoff-top-function signoff run signoff/vcor_top.toml --only "$FUNCTION" -j "$JOBS" --out build/ci/so_top &
@@ -32,6 +32,7 @@ run_step model-tests python3 -m pytest -q -p no:cacheprovider model/
 run_step formal make formal
 run_step units make units
 run_step units-fail make units-fail
+run_step power-sources-fail make check-power-sources-fail
 run_step four-state make check-four-state
 run_step flow-partition make ci-flow
 run_step early-part signoff run signoff/vcor_part.toml --early build/vcor_part/3_gpl.odb --out build/ci/early_part

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Bump feed points of the top's grid in signoff/vcor_top.toml.
+"""Bump feed points of the top's grid in signoff/vcor_top_base.toml.
 
 flow/vcor_top/feeds.tcl writes the feed points of the floorplan's M9 straps to
 build/vcor_top/power_sources.toml (a [power] table with sources.VDD and
 sources.VSS). sign-off reads them from its own configuration, which is
-committed, so the two must agree whenever the grid changes.
+committed, so the two must agree whenever the grid changes. The sources stand
+in the settings that the top's two configurations share (signoff/vcor_top.toml
+and signoff/vcor_top_eco1.toml include signoff/vcor_top_base.toml).
 
     power_sources.py --check  [--generated FILE] [--config FILE]
     power_sources.py --update [--generated FILE] [--config FILE]
@@ -46,7 +48,7 @@ def main():
     action.add_argument("--check", action="store_true")
     action.add_argument("--update", action="store_true")
     parser.add_argument("--generated", default="build/vcor_top/power_sources.toml")
-    parser.add_argument("--config", default="signoff/vcor_top.toml")
+    parser.add_argument("--config", default="signoff/vcor_top_base.toml")
     arguments = parser.parse_args()
     generated = read_sources(Path(arguments.generated))
     config_path = Path(arguments.config)
