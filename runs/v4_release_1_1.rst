@@ -1,0 +1,117 @@
+v4: release 1.1, ``make signoff`` from a clean clone
+====================================================
+
+A fresh clone of main at commit 46c541e (the repaired RTL of c45a43c, the hand-off SDC writer of 46debcf, the
+partition's restored port entries of 3b3b81d and the benches of 5dd76b3), with ``build/`` a link to an empty folder
+under ``/var/cache``, built and signed off by one command::
+
+   make signoff SIGNOFF_ARGS="-j 8 --release"
+
+That is every level from RTL to GDS (the partition on 4 threads, the top on 8, as ``flow/*/settings.mk`` pin them),
+the partition's views for the top (one corner a session), the layout pictures, ``signoff run --release`` of
+``vcor_part`` and of ``vcor_top``, the feed-point check, the pin-budget ECO's two rounds on the routed top
+(``make eco1``) and its picture, ``signoff run --release`` of ``vcor_top_eco1``, and the project's own checks on
+sign-off's netlists and parasitics of the ECO's layout (``make check-own`` with flat hold held to +5 ps) with each
+one's bad inputs (``make check-own-fail``). The release bars apply: nothing may be open. The run started at 19:32
+UTC on a machine of 15 cores with nothing else of the flow running; one development sign-off of the partition ran
+beside the top's route (below).
+
+Partition
+---------
+
+The flow is deterministic at a fixed thread count: synthesis gave 31,272 cells and 4,517 registers, and every
+figure of the partition's sign-off equals run r5's d21, built from the same RTL and flow. Stage times (s):
+floorplan 19, scan 6, global placement 53, detailed placement 20, clock tree 110, global route 333, detailed route
+and ECO 1,405, final 36; with synthesis and the three timing views, 50 minutes.
+
+A development sign-off of the routed partition (``signoff run signoff/vcor_part.toml -j 6 --out
+build/signoff_dev/vcor_part``, without the release bars) ran beside the top's global and detailed route:
+
+.. code-block:: text
+
+   SIGNOFF PASS vcor_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_readout_cycles=1077 bench_ingress_latency_min=5 bench_ingress_latency_max=5
+            bench_snapshot_cycles=3 synth_cells=31272 die_area_um2=9343.2 cell_area_um2=4528.3
+            wire_length_um=1.2511e+05 power_mw=23.588 setup_slack_ns=0.032776 hold_slack_ns=0.008814
+            timed_endpoints=18308 exceptions=4
+   coverage lines 100 %, branches 100 %; mutants 100 %, control 95 %; ir drop 0.1996 %; port skew 5.75 ps
+
+The release run's own sign-off of the partition (``signoff run signoff/vcor_part.toml -j 8 --release``) gave the
+same figures under the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS vcor_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (release: true)
+   setup +32.8 ps (func, SS, to scan_out[1]), hold +8.8 ps (func, FF), port skew 5.8 ps, clock slew 38.7 ps
+   drc 36 of 100 windows, 0 judged markers; lvs, equiv, rtl, gatesim 24 of 24, bench 15 of 15
+   coverage 100 % of lines and branches; mutants 30 of 30, control 19 of 20; record 18 of 18
+
+Feed-point check
+----------------
+
+``python3 scripts/power_sources.py --check``, which ``make signoff`` runs after the partition's sign-off, failed:
+
+.. code-block:: text
+
+   FAIL power sources: signoff/vcor_top.toml has no sources.VDD
+
+Since c391fc7 the feed points stand in ``signoff/vcor_top_base.toml``, which both top configurations include, and
+the script still read ``signoff/vcor_top.toml``. Its bad input (``make check-power-sources-fail``) had failed for the
+same missing line, so it passed without judging a moved point. 7292a61 reads the shared file, makes the bad-input
+target pass only when the moved point fails for its difference, and runs it in CI. From 7292a61 on v4's floorplan:
+
+.. code-block:: text
+
+   PASS power sources VDD: 140 points equal the floorplan's
+   PASS power sources VSS: 120 points equal the floorplan's
+
+The failure sets ``make signoff``'s exit status to 1 in this run whatever the sign-offs give; the sign-off of the
+top reads the same sources from the configuration, so its IR drop is not affected.
+
+Top
+---
+
+Synthesis gave 37,271 cells. Stage times (s) on 8 threads: floorplan 85, scan 7, global placement 84, detailed
+placement 23, clock tree 583, global route 902, detailed route with the flow's post-route ECO and its second route
+11,283, final 83 (the hold swap and the GDS besides). The second route after the post-route ECO started from 11,564
+violations and ended at 0 after six iterations. The flow's final report on its own extraction:
+
+.. code-block:: text
+
+   standard_cells 49702   cell_area_um2 7011.8   utilization_pct 62.98   slvt_pct 7.36
+   func  slow setup_wns_ps 12.4 hold_wns_ps 32.1   fast setup_wns_ps 204.8 hold_wns_ps 13.4
+   clock func slow latency_mean_ps 435.6 skew_ps 125.0 port_offset_ps 51.2 (data_s1[47])
+   router_markers 0   antenna_violations 0   grt_overflow 0
+
+The copies' clock balance after the tree (placement estimates, SS): u_part0 +12.8 ps, u_part1 +13.0, u_part2 +5.5,
+u_part3 +13.4 against the top's port registers (window 15 ps).
+
+``signoff run signoff/vcor_top.toml -j 8 --release``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL vcor_top (not signed off): 30 passed; failed: clocks; not applicable: frozen, antenna, rebuilt
+   figures: synth_cells=37271 placed_cells=49702 cell_area_um2=7011.8 wire_length_um=4.2624e+05 power_mw=128.77
+            setup_slack_ns=0.012449 hold_slack_ns=0.013365
+   clocks port_skew/func/SS   0.051173 ns (at most 0.05), data_s1[47]$_DFF_P_/CLK at 0.3844, mean 0.4356;
+                              10 of 802 port registers over
+   clocks port_skew/func/TT   0.031797 ns;  port_skew/func/FF 0.023726 ns;  slew/func/TT 49.153 ps (at most 60)
+   slack  setup/func/SS       0.012449 ns, scan_lockup_1_2079/Q to part_data[109]$_DFF_P_/SI
+   slack  hold/func/FF        0.013365 ns, data_s1[2]$_DFF_P_/QN to part_data[2]$_DFF_P_/D
+   ir     drop/VDD 1.2139 %, 8.5 mV at u_part1;  drop/VSS 1.404 %, 9.83 mV at u_part3 (at most 2)
+   electrical slew/func/SS    0 pins over; worst snp_data_station2[187]$_DFF_P_/D 0.3195 ns (at most 0.32)
+   drc    152 of 759 windows, 0 judged markers;  lvs 7 of 7
+   mutants all 26 of 30 (survivors 6, 11, 16, 23), control 18 of 20 (survivors 95, 101; 100 set aside)
+   coverage lines 100 % (608 of 608), branches 99.552 % (222 of 223; not rtl/vcor_readout_marker.sv:42, else)
+   faults 2 of 2;  levels: vcor_part PASS;  goals 6 of 6;  record 19 of 19
+
+The only failure is the port-register skew at SS. The west strip's registers hang on the clock region
+``clk_west`` (``flow/cts.tcl``, ``split_clock_regions``), whose root buffer ``clkbuf_west`` the tree builder drives
+with no delay stage, while the north strip's branch passes four delay buffers placed to balance it against the
+partitions. The tree stage's report put every port register within 30.6 ps of the mean on placement parasitics
+(``4_cts_clock.txt``), global route within 31.6 ps (``5_grt_clock.txt``), and the final extraction at 51.2 ps: the
+register mean fell by 29 ps from the tree stage's estimate to the routed wires (464.6 to 435.6 ps) and the earliest
+port register by 46 ps (430.4 to 384.4 ps). The estimate is too slow for the short west branch by about 17 ps more
+than for the rest. Release 1.0's v1 had the same cause at 48.7 ps and d20 37.2 ps; the repair is a delay on the
+west branch in the tree stage, with room for that error, and it changes the top from its tree onward. The ECO's
+``[frozen]`` table keeps the tree, so ``vcor_top_eco1``'s sign-off fails the same item.

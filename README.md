@@ -9,11 +9,14 @@ threshold-to-sigma ratio and sign count. The top level (`vcor_top`) holds the sa
 power counters, the normalization pipeline with its tables, the configuration link, the 64-bit result stream and
 the three stations of a 256-bit snapshot bus. Release 1.0 (below) is routed to GDS at both levels and signed off under signoff's release
 bars: `vcor_part` and `vcor_top` each have SIGNOFF PASS (run v1), and setup and hold close flat across both levels
-with at least 8.8 ps of hold. One own check stays open: the partition pin budgets, where `scan_in` and one
-`scan_out` pin do not keep the planned 30 ps on each side in place (see below). Release 1.1 (in progress, below)
-repairs six faults of the RTL found against the interface document and the hand-off's SDC view, is laid out again
-from the repaired RTL, and closes the pin budgets by the timing ECO on that new top. Its partition is routed and has
-SIGNOFF PASS in a development run (run r5); its top is not yet signed off.
+with at least 8.8 ps of hold. One own check stays open there: the partition pin budgets. Release 1.1 (below)
+repairs six faults of the RTL found against the interface document and the hand-off's SDC view, and is laid out
+again from the repaired RTL, with a timing ECO on the routed top for the pin budgets. Its release run v4 (commit
+46c541e, one `make signoff` from an empty `build/`) gives the partition SIGNOFF PASS under the release bars, and
+the top SIGNOFF FAIL on one item of 31 checks: the port-register skew at SS is 51.2 ps against signoff's 50 ps (10 of
+802 port registers, the sample ingress's first stage in the west strip). Every other check of the top passes, among
+them setup +12.4 ps, hold +13.4 ps, LVS, DRC, IR drop, slew, mutants and coverage. Release 1.1 is therefore not
+signed off; the cause and the repair in the clock-tree stage are under "Release 1.1" below.
 
 The RTL of release 1.0 is ab21fce; the repaired RTL of release 1.1 is c45a43c (see below).
 
@@ -27,28 +30,28 @@ SRAM powers as specified (power, IR drop, paths through the SRAMs) are estimates
 
 | Target | Specification | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks: setup +36.7 ps, hold +8.8 ps over every mode and corner, DRC (three draws of 36 of 100 windows), LVS, IR 0.20% of its 1.0% share, outline goal | 44b1717, v1 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks: LVS, DRC (152 of 759 windows), IR, electrical, clocks, gate-level simulation, mutants, levels and the outline goal among them | 44b1717, v1 | met |
-| Setup and hold at 1.0 GHz, top | closed at SS and FF, extracted | setup +14.9 ps, hold +12.7 ps (FF), every mode and corner | 44b1717, v1 | met (paths through the SRAMs are estimates) |
+| Partition sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS under the release bars, 29 checks: setup +32.8 ps, hold +8.8 ps over every mode and corner, DRC (36 of 100 windows), LVS, IR 0.20% of its 1.0% share, coverage 100% of lines and branches (release 1.0: PASS, 44b1717, v1) | 46c541e, v4 | met |
+| Top sign-off | SIGNOFF PASS | release 1.1: SIGNOFF FAIL under the release bars, 30 of 31 checks pass (LVS, DRC of 152 of 759 windows, IR, electrical, slack, gate-level simulation, mutants, coverage, levels and goals among them); clocks fails on the port-register skew (below). Release 1.0: SIGNOFF PASS, 30 checks (44b1717, v1) | 46c541e, v4 | open for release 1.1 |
+| Setup and hold at 1.0 GHz, top | closed at SS and FF, extracted | setup +12.4 ps (SS), hold +13.4 ps (FF), every mode and corner (release 1.0: +14.9, +12.7 ps, v1) | 46c541e, v4 | met (paths through the SRAMs are estimates) |
 | Setup and hold, flat across both levels | closed, hold at least +5 ps | setup +14.9 ps, hold +8.8 ps (FF) and +32.8 ps (SS), both modes | 44b1717, v1 | met |
-| Slew at the top | at most 0.32 ns | no pin over at any corner (worst 0.3176 ns at SS) | 44b1717, v1 | met |
+| Slew at the top | at most 0.32 ns | no pin over at any corner (worst 0.3195 ns at SS) | 46c541e, v4 | met |
 | Partition pin budgets in all four contexts | each side keeps 30 ps in every context, corner and mode | every pin of every copy but: u_part2's `scan_in` on the top's side (-10.2 to 27.0 ps), u_part3's `scan_out[2]` on the top's side (24.5 ps), and u_part1's and u_part3's `scan_in` earliest arrivals at FF (27.4 to 39.8 ps against the 40 ps hold budget); the partition's side of `scan_in` now keeps 109.5 ps or more (was -4.7) | 44b1717, v1; ECO's two rounds in a development run on v2's top (flow's and sign-off's extraction; that database's signoff --record run PASS, not the release run): every pin of every copy, both sides, the closest 35.5 ps on the top's side (u_part1 `scan_in[0]`), every `scan_in` at least 48.0 ps after its copy's mean clock at FF | 57c55c1, e1 | open until the release run of 1.1 measures it on sign-off's files |
 | Copies' clock balance | within 15 ps of the top's port registers | -6.7 to +5.7 ps at SS (placement estimates, after the tree) | 44b1717, v1 | met |
-| Port-register skew, top | within 50 ps of the mean (signoff's clocks check) | 48.7 ps at SS, 35.0 at TT, 37.8 at FF | 44b1717, v1 | met |
-| Static IR drop | at most 3% (1.0% partition, 2.0% top) | partition 0.20%; top 1.22% (VDD) and 1.41% (VSS), each partition at its own run's 23.65 mW | 44b1717, v1 | met (estimate) |
-| SLVT share, each level | at most 32% | partition 9.68%, top 8.14% (routed) | 44b1717, v1 | met |
+| Port-register skew, top | within 50 ps of the mean (signoff's clocks check) | 51.2 ps at SS (10 of 802 port registers over, the west strip's `data_s1`), 31.8 at TT, 23.7 at FF; release 1.0: 48.7 ps at SS (v1) | 46c541e, v4 | not met for release 1.1 |
+| Static IR drop | at most 3% (1.0% partition, 2.0% top) | partition 0.20%; top 1.21% (VDD) and 1.40% (VSS), each partition at its own run's 23.59 mW | 46c541e, v4 | met (estimate) |
+| SLVT share, each level | at most 32% | partition 7.35%, top 7.36% (routed) | 46c541e, v4 | met |
 | Scan hold buffers at the top | the chains' order set by clock leaf | 6,279 hold buffers after the tree at a 15 ps margin (7,059 at 8 ps in r2), 171 lock-up latches; 49,554 cells at the end (50,723 in r3) | 44b1717, v1 | met |
 | Partition starting utilization | 54% | 53.98% at floorplan (die 96.66 um square) | 44b1717, v1 | met |
 | Scan | every chain shifts | 20 chains, 26,276 flops, 2,136 cycles, through both levels' signed-off netlists, with the top's reordered chains and their 171 latches; the partition alone 4 chains, 4,497 flops | 44b1717, v1 | met |
-| Ingress to every counter | equal, at most 5 cycles | 5 and 5 (bench `test=latency`, which fails on any other value; RTL and both levels' netlists in sign-off's bench and gate-level checks) | 44b1717, v1 | met |
-| Snapshot bus | exactly 3 cycles | 3 (bench `test=latency`, as above) | 44b1717, v1 | met |
-| Readout after a marker, `res_ready` high | at most 1,200 cycles | 1,077 (bench `test=workload`) | 44b1717, v1 | met |
-| Power, typical corner | (estimate) | partition 23.65 mW, top 129.0 mW with the four partitions, on the bench's workload | 44b1717, v1 | estimate |
+| Ingress to every counter | equal, at most 5 cycles | 5 and 5 (bench `test=latency`, which fails on any other value; RTL and both levels' netlists in sign-off's bench and gate-level checks) | 46c541e, v4 | met |
+| Snapshot bus | exactly 3 cycles | 3 (bench `test=latency`, as above) | 46c541e, v4 | met |
+| Readout after a marker, `res_ready` high | at most 1,200 cycles | 1,077 (bench `test=workload`); a readout begun with an overrun and a waiting grid packet keeps the bound (bench `test=overrun_load`) | 46c541e, v4 | met |
+| Power, typical corner | (estimate) | partition 23.59 mW, top 128.8 mW with the four partitions, on the bench's workload | 46c541e, v4 | estimate |
 | Top outline | about 3:2, channels at most 12 um | 329.616 x 225.720 um (1.46), channels 10.0 and 11.9 um | 44b1717, v1 | met |
 | Partition size | about 25,000 cells | 31,167 cells after synthesis (`SHORT_W` 12) | cee3fcb, p1 | over plan |
 | Top's own logic | about 17,000 cells | 37,300 cells after synthesis | dcddde2, t2 | over plan |
-| Mutants | 26 of 30 and 14 of 20 | pass at both levels (top 26 of 30, 17 of 20); the m1 survivors stand, each with the reason no port-level test reaches it | 9fae482, m2; 44b1717, v1 | met |
-| Coverage | 90% of lines and branches | passes at both levels and in CI | 44b1717, v1 | met |
+| Mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, partition 30 of 30 and 19 of 20; the survivors stand, each with the reason no port-level test reaches it (`runs/m2_mutants.rst`, `runs/b2_repair_benches.rst`) | 46c541e, v4 | met |
+| Coverage | 90% of lines and branches | top 100% of lines and 99.6% of branches, partition 100% and 100% | 46c541e, v4 | met |
 
 Open, with what limits each:
 
@@ -116,11 +119,23 @@ and their inputs as they are and add release 1.1's ECO stage, its sign-off confi
 the top's sign-off configuration now shares its settings with the ECO's (`signoff/vcor_top_base.toml`) and runs
 two `[[fault]]` entries for the unit benches.
 
-## Release 1.1 (in progress)
+## Release 1.1 (not signed off)
 
 Release 1.1 is release 1.0's design with six faults of the RTL and the hand-off's SDC view repaired, laid out again
-from the repaired RTL, and with the partition pin budgets closed by a timing ECO on the routed top. It is not signed
-off yet.
+from the repaired RTL, and with the partition pin budgets closed by a timing ECO on the routed top. Its release run
+v4 (`runs/v4_release_1_1.rst`) built both levels from an empty `build/` at 46c541e with one `make signoff
+SIGNOFF_ARGS="-j 8 --release"`: the partition has SIGNOFF PASS under the release bars (29 checks, every figure equal
+to development run d21's, since the flow repeats exactly at its pinned thread counts), and the top has SIGNOFF FAIL
+on the clocks check alone: 10 of its 802 port registers arrive more than 50 ps before the mean register clock at SS
+(worst `data_s1[47]`, 51.2 ps early). These are the sample ingress's first-stage registers in the west strip, which
+hang on the west region's clock branch (`clkbuf_west`), a branch without the delay stages that the north branch
+passes. The tree stage's own estimate put every port register within 30.6 ps of the mean (placement parasitics) and
+global route within 31.6 ps; on the routed wires the west branch came out about 45 ps faster than estimated while
+the mean moved by 29 ps. Release 1.0's top (v1) had the same cause at 48.7 ps, and d20's top 37.2 ps. The repair
+belongs in the tree stage: a delay on the west branch's root chosen against the mean with room for that error, so
+that the top is built again from its tree; the pin-budget ECO keeps the tree as it is and cannot move it. v4's
+`make signoff` also failed its feed-point check on a fault of that script (it read the sources from the wrong
+configuration), mended in 7292a61; the check passes on v4's floorplan.
 
 - RTL (7a79ca5, c45a43c): the repairs above, each with its bench test in the seed-2 runs
   (`runs/b2_repair_benches.rst`). The interface document states the repaired behaviour: the link's, the result
@@ -136,18 +151,12 @@ off yet.
   fresh folder with a clean environment, and fails on a `source`, a variable, a warning or a missing port budget;
   its two new bad inputs were seen failing. On d20's routed and signed-off databases (run r5) `make handoff` and
   `make check-handoff` pass, 5 of 5 views, with every one of the top's 1,572 port delays naming its reference pin.
-- Layout (run r5, `runs/r5_repair_layout.rst`): development run d20 at 7a79ca5 from an empty `build/` routed the
-  partition in 45 minutes on 4 threads with SIGNOFF PASS (29 checks, setup +31.3 ps, hold +9.1 ps, IR 0.20%) and
-  took the top to detailed routing; the one-cycle power fix then changed the top's RTL, so run d21 at c45a43c builds
-  both levels again. d21's partition, the partition of release 1.1, has SIGNOFF PASS (29 checks, with the new
-  tests: setup +32.8 ps, hold +8.8 ps, IR 0.20%, coverage 100% of lines and branches, mutants 30 of 30 and 19 of
-  20), not under the release bars. d20's top (3 h 7 min from synthesis, 49,302 cells) passes every layout, timing,
-  power and DRC check of sign-off (setup +7.9 ps, hold +13.1 ps, port-register skew 37.2 ps against release 1.0's
-  48.7, IR 1.22% and 1.41%) and fails only the mutant check (25 of 30), since that run's bench was 7a79ca5's,
-  without the new tests (its two survivors on the new logic showed gaps in two new tests, which 5dd76b3 closes).
-  Its flat timing closes (setup +17.6 ps, hold +9.3 ps), the scan shift passes through all 20 chains, and the pin
-  budgets leave 3 failures on the top's side (release 1.0: 17), for the ECO. d21's top, release 1.1's, had not
-  finished detailed routing; make resumes it from its global route.
+- Layout (runs r5 and v4): development run d20 at 7a79ca5 built both levels from the first repair (partition SIGNOFF
+  PASS; top passing every check but mutants, whose bench predated the new tests, with a port-register skew of 37.2
+  ps); the one-cycle power fix of c45a43c changed the top's RTL, so d21 and then the release run v4 built both levels
+  again. v4's top: 49,702 cells, 62.98% utilization, SLVT 7.36%, 3 h 8 min of detailed route with the flow's
+  post-route ECO, 3 h 38 min of stage time from floorplan to final on 8 threads; sign-off setup +12.4 ps, hold +13.4 ps, IR
+  1.21% and 1.40%, slew 0.3195 ns at worst, mutants 26 of 30 and 18 of 20, coverage 100% of lines.
 - The pin-budget ECO (`make eco1`, `flow/eco/eco_budgets.tcl`, `mk/eco1.mk`) runs two rounds on the routed top.
   Round 1 reads the top's `6_final.odb`, sign-off's SS and FF parasitics of it and the flat pin margins, and works
   on each pin within 5 ps of a bound: buffers on the pin's private chain are resized, taken out (where the net was
