@@ -6,8 +6,9 @@
 # own (CTS_REGIONS): the builder's H-tree serves thin strips around large
 # blocks poorly. After the tree, the delay chain that the builder puts ahead
 # of the register tree to match the blocks' insertion delay is trimmed to the
-# other branches, and clock drivers whose sinks see too slow an edge are
-# upsized. Then a level's own balance of its blocks' clocks and the scan
+# other branches, clock drivers whose sinks see too slow an edge are upsized,
+# and a region that comes early gets delay stages ahead of its root buffer.
+# Then a level's own balance of its blocks' clocks and the scan
 # order by clock leaf, where the level asks for them.
 source flow/common.tcl
 source flow/reports.tcl
@@ -337,6 +338,99 @@ proc fix_clock_slew {scene target file} {
     puts [read [set handle [open $file]]][close $handle]
 }
 
+# Registers below a clock buffer, through the tree's buffers and inverters: a
+# dict of instance names
+proc registers_below {inst} {
+    set found {}
+    set pending [list [[$inst getFirstOutput] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$load getMaster] getName]] && ![[$load getMaster] isBlock]} {
+                set output [$load getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            } else {
+                dict set found [$load getName] 1
+            }
+        }
+    }
+    return $found
+}
+
+# Mean clock arrival (ps) at one scene of the given registers, against the
+# mean of every register (memories and hardened blocks left out)
+proc register_group_offset {members scene} {
+    set group {}
+    set all {}
+    sta::worst_slack_cmd max
+    foreach pin [sta::all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $arrivals $::env(CLOCK_PORT) $scene]} continue
+        set time [expr {[dict get $arrivals $::env(CLOCK_PORT) $scene] * 1e12}]
+        lappend all $time
+        if {[dict exists $members [$inst getName]]} {
+            lappend group $time
+        }
+    }
+    if {![llength $group] || ![llength $all]} {
+        error "no clock arrivals at $scene for a register group"
+    }
+    return [expr {[tcl::mathop::+ {*}$group] / [llength $group] - [tcl::mathop::+ {*}$all] / [llength $all]}]
+}
+
+# Each clock region's registers (CTS_REGIONS) no earlier than half a delay
+# stage before the mean register clock: the builder drives a region's root
+# buffer (clkbuf_NAME) with no delay stage, so a short region branch comes
+# early. While it is, a tree buffer goes in ahead of the root buffer, at its
+# place. Run v4's top: the west strip's registers were 20.0 ps early on the
+# tree stage's estimate and 47.6 ps early on the routed wires, and its sample
+# ingress registers, which are port registers, then missed signoff's 50 ps
+# port-register skew at SS by 1.2 ps.
+proc delay_clock_regions {regions scene window file} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+    set out [open $file w]
+    foreach {name x0 y0 x1 y1} $regions {
+        set root [$block findInst clkbuf_$name]
+        if {$root eq "NULL"} continue
+        set members [registers_below $root]
+        for {set stage 0} {$stage <= 4} {incr stage} {
+            estimate_parasitics -placement
+            set offset [register_group_offset $members $scene]
+            puts $out [format "region %s registers %d delay_stages %d offset_ps %.1f" $name [dict size $members] $stage $offset]
+            if {$offset >= -$window || $stage == 4} break
+            set input [input_net $root]
+            set net [odb::dbNet_create $block clkdelay_${name}_${stage}_net]
+            $net setSigType CLOCK
+            set buffer [odb::dbInst_create $block $master clkdelay_${name}_$stage]
+            $buffer setLocation {*}[$root getLocation]
+            $buffer setPlacementStatus PLACED
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $input
+                } elseif {[$iterm isOutputSignal]} {
+                    $iterm connect $net
+                }
+            }
+            foreach iterm [$root getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+        }
+    }
+    close $out
+    puts [read [set handle [open $file]]][close $handle]
+}
+
 # Memory clock pins off the clock nets, regions on nets of their own
 set held [hold_memory_clocks]
 split_clock_regions $::env(CTS_REGIONS)
@@ -365,6 +459,7 @@ read_flow_constraints
 # Register tree against the other branches, then the clock edges
 trim_register_delay slow $report_dir/4_cts_trim.txt
 fix_clock_slew typical $::env(CLOCK_SLEW_TARGET) $report_dir/4_cts_slew.txt
+delay_clock_regions $::env(CTS_REGIONS) slow [expr {$::env(CTS_TRIM_STEP) / 2.0}] $report_dir/4_cts_regions.txt
 detailed_placement
 
 # A level with hardened blocks balances their clock pins against its own

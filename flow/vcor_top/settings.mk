@@ -8,8 +8,12 @@ RTL_FILES        = $(sort $(wildcard rtl/*.sv))
 SYNTH_BLACKBOXES := vcor_part
 LCU_MAP          := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
-# Eight threads: on four, the top's detailed route took 2 h 16 min
-NUM_THREADS := 8
+# Twelve threads of the machine's fifteen: on eight, the top's detailed route
+# with the post-route ECO's second route took 3 h 8 min (run v4), which with
+# the sign-offs and the pin-budget ECO leaves a clean-build release run longer
+# than a working day of the machine; on four, the first route alone took 2 h
+# 16 min. A run repeats exactly only at the same count.
+NUM_THREADS := 12
 
 # The placed partition's abstract and its timing views, one corner each
 PART_DIR        := build/vcor_part
