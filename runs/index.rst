@@ -418,3 +418,33 @@ are placement estimates. Area is the standard-cell area without taps. A record o
      - 0
      - 0
      - 4,528
+   * - `v4 <v4_release_1_1.rst>`_
+     - 46c541e
+     - vcor_part
+     - release run of 1.1 from an empty build: signoff --release PASS (29 checks), equal to d21
+     - +32.8
+     - 0
+     - +8.8 (fast)
+     - 0
+     - 0
+     - 4,528
+   * - `v4 <v4_release_1_1.rst>`_
+     - 46c541e
+     - vcor_top
+     - release run of 1.1: signoff --release FAIL on clocks only (port-register skew 51.2 ps at SS, limit 50); flat setup +12.4, hold +8.7; pin budgets 6 failures before the ECO
+     - +12.4
+     - 0
+     - +13.4 (fast)
+     - 0
+     - 0
+     - 7,012
+   * - `dev22 <v4_release_1_1.rst>`_
+     - 084dc25
+     - vcor_top
+     - region delay stages in the tree stage, 12 threads, to global route: port registers within 27.7 ps (v4: 31.6)
+     - +7.4
+     - 0
+     - +15.0 (fast)
+     - 0
+     - not routed
+     - --

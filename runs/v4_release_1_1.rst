@@ -115,3 +115,71 @@ port register by 46 ps (430.4 to 384.4 ps). The estimate is too slow for the sho
 than for the rest. Release 1.0's v1 had the same cause at 48.7 ps and d20 37.2 ps; the repair is a delay on the
 west branch in the tree stage, with room for that error, and it changes the top from its tree onward. The ECO's
 ``[frozen]`` table keeps the tree, so ``vcor_top_eco1``'s sign-off fails the same item.
+
+Flat timing and pin budgets before the ECO
+------------------------------------------
+
+``make eco1`` starts with the flat tables of both levels on sign-off's netlists and parasitics (``scripts/
+flat_timing.py``, 185,239 leaf instances, every driver annotated):
+
+.. code-block:: text
+
+   func  slow setup_wns_ns 0.0124 hold_wns_ns 0.0321     func  fast setup_wns_ns 0.2048 hold_wns_ns 0.0087
+   shift slow setup_wns_ns 4.5124 hold_wns_ns 0.0321     shift fast setup_wns_ns 4.7050 hold_wns_ns 0.0087
+   FAIL pin budget func slow u_part2 scan_in top side: input scan_in[1] takes 735.0 ps of 750 ps and leaves 15.0 ps
+   FAIL pin budget func slow u_part2 scan_in top side: input scan_in[0] takes 726.8 ps of 750 ps and leaves 23.2 ps
+   FAIL pin budgets: 6 failures
+
+Flat timing closes (setup +12.4 ps, hold +8.7 ps). The six pin-budget failures are all on the top's side of
+``scan_in``: u_part0 ``scan_in[0]`` (-2.4 ps), u_part1 ``scan_in[1]`` (28.2), and u_part2 ``scan_in[0]`` to
+``[3]`` (12.9 to 23.2 ps); every hold budget is met (50.6 ps or more after the copy's mean clock).
+
+Round 1 of the ECO planned 11 changes for the six pins (``7_eco_r1_plan.txt``): no buffer added, 5 repeaters
+removed and 6 buffers resized, each pin then estimated at 53.8 ps or more on the top's side and 28.7 ps or more of
+hold margin over its budget:
+
+.. code-block:: text
+
+   u_part0/scan_in[0]  top -2.4, hold 50.6   resize input5800 BUFx12f_SL                now top 63.1, hold 32.1
+   u_part1/scan_in[1]  top 28.2, hold 53.6   remove scan_repeater_56533, resize input5805 BUFx2_L   now top 69.0, hold 28.7
+   u_part2/scan_in[0]  top 23.2, hold 58.6   remove one repeater, resize the other BUFx12f_SL       now top 62.9, hold 47.2
+   u_part2/scan_in[1]  top 15.0, hold 63.8   the same                                               now top 55.4, hold 51.7
+   u_part2/scan_in[2]  top 17.5, hold 61.0   the same                                               now top 58.9, hold 47.7
+   u_part2/scan_in[3]  top 12.9, hold 64.4   the same                                               now top 53.8, hold 51.6
+
+The repair: delay stages ahead of an early clock region (dev22)
+---------------------------------------------------------------
+
+Measured on v4's databases (an OpenSTA session on each, the registers below each region's root buffer against the
+mean of all 8,497 registers at SS; the tree stage's on placement parasitics, the final on the flow's extraction):
+
+.. code-block:: text
+
+                    4_cts (estimate)     6_final (extracted)
+   west  (129+2)    -20.0 ps             -47.6 ps (earliest -50.5)
+   south (197)       -4.5 ps             -30.8 ps
+   north (196)      -29.7 ps             -28.4 ps
+
+The west and south branches, which the builder drives from their root buffers without a delay stage, came out
+about 27 ps faster on the routed wires than on the estimate, relative to the mean; the north branch, behind the
+builder's delay buffers, did not. 084dc25 adds ``delay_clock_regions`` to the tree stage (``flow/cts.tcl``): after
+the trim and the slew fix, a region whose registers' mean is more than half a delay stage (9 ps) before the mean
+register clock gets a tree buffer ahead of its root buffer, until it is not. It also moves the top to 12 threads.
+
+Development run dev22 (a clone of 084dc25's flow with v4's partition and its views, the top from synthesis to
+global route on 12 threads, beside v4's ECO on 8):
+
+.. code-block:: text
+
+   region west  registers 130 delay_stages 0 offset_ps -13.1
+   region west  registers 130 delay_stages 1 offset_ps 8.5
+   region south registers 196 delay_stages 0 offset_ps -6.3
+   region north registers 196 delay_stages 0 offset_ps -31.2
+   region north registers 196 delay_stages 1 offset_ps -9.9
+   region north registers 196 delay_stages 2 offset_ps 11.7
+   after the tree: west +0.5 ps, south -5.8, north +12.9 from the mean (v4: -20.0, -4.5, -29.7)
+   4_cts  port registers within 26.6 ps (v4 30.6); setup +2.9 ps, hold +12.5 ps (FF)
+   5_grt  port registers within 27.7 ps (v4 31.6); setup +7.4 ps, hold +15.0 ps (FF) (v4: +1.2, +13.1)
+
+dev22 was not routed. Whether the ingress registers keep 20 ps inside the limit on routed wires, as a 27 ps
+speed-up of the west branch would give, is for the next clean-build release run to measure.

@@ -132,8 +132,12 @@ hang on the west region's clock branch (`clkbuf_west`), a branch without the del
 passes. The tree stage's own estimate put every port register within 30.6 ps of the mean (placement parasitics) and
 global route within 31.6 ps; on the routed wires the west branch came out about 45 ps faster than estimated while
 the mean moved by 29 ps. Release 1.0's top (v1) had the same cause at 48.7 ps, and d20's top 37.2 ps. The repair
-belongs in the tree stage: a delay on the west branch's root chosen against the mean with room for that error, so
-that the top is built again from its tree; the pin-budget ECO keeps the tree as it is and cannot move it. v4's
+belongs in the tree stage, since the pin-budget ECO keeps the tree as it is: 084dc25 gives each clock region delay
+stages ahead of its root buffer while its registers' mean is more than half a stage (9 ps) before the mean register
+clock, and runs the top on 12 threads so that a clean-build release run fits the machine's working session. In a
+development run to global route (dev22) the west region then sits 0.5 ps from the mean at the tree (v4: 20.0 ps
+early) and every port register within 27.7 ps at global route (v4: 31.6), with setup +7.4 ps and hold +15.0 ps; it
+has not been routed or signed off, and the item stands in `signoff/pending` until a release run measures it. v4's
 `make signoff` also failed its feed-point check on a fault of that script (it read the sources from the wrong
 configuration), mended in 7292a61; the check passes on v4's floorplan.
 
@@ -208,7 +212,7 @@ bad input.
 | Command | Result |
 |---|---|
 | `make part`, `make top` | both levels through detailed placement |
-| `make gds LEVEL=vcor_part`, `make views LEVEL=vcor_part`, `make gds LEVEL=vcor_top` | a level to GDS; the partition's views for the top (about 35 minutes for the partition on 4 threads and about 4 hours for the top on 8) |
+| `make gds LEVEL=vcor_part`, `make views LEVEL=vcor_part`, `make gds LEVEL=vcor_top` | a level to GDS; the partition's views for the top (50 minutes for the partition on 4 threads in v4; the top took 3 h 38 min of stage time on 8 threads in v4 and now runs on 12) |
 | `make signoff` | every level from a clean checkout to GDS, the pictures, signoff of both levels and the project's own checks (run v1: about 35 minutes for the partition, 4 hours for the top, 35 minutes of sign-off and 20 of own checks on 15 cores); `SIGNOFF_ARGS="-j 8 --release"` applies the release bars, and `--record` must be given in a run of its own |
 | `make eco1` | the pin-budget ECO of release 1.1 on the routed top (`build/vcor_top/7_eco.*`); it needs sign-off's run of the top (`build/signoff/vcor_top`) |
 | `make report-port-skew` | the clock arrivals of the top's port registers on sign-off's slow parasitics, with the clock paths of the extremes |
