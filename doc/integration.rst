@@ -27,9 +27,13 @@ Release 1.1 is not signed off. Its RTL differs from release 1.0's where the inte
 the configuration link writes every table and grid word that it accepted before a reset, a marker sets the overrun
 bit only when beats are lost, a readout begun with an overrun gives a waiting grid write at most one issue cycle in
 16, and at out-of-range spacings below 496 cycles the power windows and the unswept counters' counts are as the
-interface document gives them. Both levels are being laid out again from that RTL (run r5); the partition has
-SIGNOFF PASS in a development run (setup +32.8 ps, hold +8.8 ps, drop 0.20%), and the figures of the top and of the
-ECO below are still those of release 1.0's layout.
+interface document gives them. Its release run v4 (commit 46c541e, one clean build under the release bars) gives
+the partition SIGNOFF PASS (setup +32.8 ps, hold +8.8 ps, drop 0.20%) and the top SIGNOFF FAIL on one item: the
+sample ingress's first-stage registers in the west strip are clocked up to 51.2 ps before the mean register clock
+at the slow corner, against the 50 ps that sign-off allows a port register. Every other check of the top passes
+(setup +12.4 ps, hold +13.4 ps, drops 1.21% and 1.40%, LVS and DRC), and flat timing across both levels closes
+(setup +12.4 ps, hold +8.7 ps). The repair is in the flow's tree stage and has not yet been routed; the figures
+below are release 1.0's or v4's, as each says.
 
 Hand-off views
 --------------

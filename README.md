@@ -55,27 +55,21 @@ SRAM powers as specified (power, IR drop, paths through the SRAMs) are estimates
 
 Open, with what limits each:
 
+- Top sign-off of release 1.1 (`signoff/pending`): the port-register skew at SS, 51.2 ps against 50 in v4 (release
+  1.0's v1 passed at 48.7 ps, d20 measured 37.2). The west strip's sample ingress registers hang on a clock region
+  whose root buffer had no delay stage, and its routed wires came out about 27 ps faster than the tree stage's
+  estimate. 084dc25 adds delay stages ahead of an early region's root buffer in the tree stage; measured to global
+  route only (dev22), so a clean-build release run must still route and sign it off.
 - Partition pin budgets (own check, `signoff/pending`), after three attempts: the 0.60 ns split (f2, f3), the
   0.75 ns split with the first flop at the pin (f4), and in v1 a 40 ps hold budget on `scan_in` with repeaters on
-  the top's 16 `scan_in` nets. v1 closed the partition's side (109.5 ps or more left at every copy) and u_part1's
-  top side (34.2 ps), but the two repeaters on each of u_part2's already buffered 230 um nets cost more than they
-  gained (-10.2 to 27.0 ps left; the placement estimate had shown that loss), u_part3's `scan_out[2]` keeps 24.5 ps
-  on the top's side, and at FF the top brings u_part1's and u_part3's `scan_in` pins 27.4 to 39.8 ps after the
-  copy's mean clock, inside the new 40 ps hold budget. Flat timing passes on every one of these paths (flat hold
-  +8.8 ps). The fourth attempt, the timing ECO of release 1.1, took that to one pin in a development run; the
-  fifth (the ECO's estimate fixed, two rounds) passes the check in a development run on the flow's extraction
-  (above). It stays open until the release run measures it on sign-off's files.
-- Release 1.0's databases of v1 came from a clean build at 3de7e31 and an incremental make at 44b1717; run v2 has
-  since built release 1.0's flow (87ff15c) with one `make signoff` from an empty `build/`, with both sign-offs
-  passing and the same figures (`runs/e1_pin_budget_eco.rst`).
-- Port-register skew at the top is 48.7 ps at SS against signoff's 50 ps. Its cause (run v2): the sample ingress's
-  first-stage registers hang on the west region's branch, which has no delay stage, while the north branch passes
-  four delay buffers placed to balance it against the partitions; the ingress registers sit 45 ps ahead of the port
-  registers' mean. One delay stage ahead of `clkbuf_west` would take it to about 29 ps; the frozen tree of release
-  1.0 and the ECO leave it as it is. `u_readout.u_norm.valid[4]` is inside the spread in v2.
-- Mutant survivors of m1 remain at the top (6, 10, 16, 23, 95, 97, 103): runs/m2_mutants.rst gives why no
-  port-level test reaches each. Unit benches now kill 6 and 16 outside the mutant check, which cannot run them
-  (runs/m3_unit_benches.rst); the mutant figures are unchanged.
+  the top's 16 `scan_in` nets, which left u_part2's `scan_in` and u_part3's `scan_out[2]` short on the top's side.
+  The fourth and fifth attempts are the timing ECO of release 1.1 (`make eco1`): in a development run on release
+  1.0's top it closed every pin, and in v4 (below) it takes the six failures of the new top's `scan_in` pins in
+  two rounds. It stays open until a signed-off release carries it.
+- Mutant survivors at the top (v4: 6, 11, 16 and 23 of the main draw, 95 and 101 of the control draw; the
+  partition's 110): unit benches kill 6 and 16 outside the mutant check, which cannot run them
+  (`runs/m3_unit_benches.rst`); 11, 101 and 110 leave a clock gate or a memory enable on, which changes power and
+  nothing at the ports; 23 and 95 keep the reasons of `runs/m2_mutants.rst`.
 
 The layout picture above is the top of v1; the partition of v1 is in `runs/layout_part.png`.
 
