@@ -448,3 +448,13 @@ are placement estimates. Area is the standard-cell area without taps. A record o
      - 0
      - not routed
      - --
+   * - `v4 <v4_release_1_1.rst>`_
+     - 46c541e
+     - vcor_top_eco1
+     - release run of 1.1, pin-budget ECO (11 + 1 changes): signoff --release FAIL on clocks only (50.6 ps); frozen and goals pass; own checks: flat, pin budgets (all 96 groups) and targets PASS
+     - +12.4
+     - 0
+     - +13.3 (fast)
+     - 0
+     - 0
+     - 7,011

@@ -183,3 +183,53 @@ global route on 12 threads, beside v4's ECO on 8):
 
 dev22 was not routed. Whether the ingress registers keep 20 ps inside the limit on routed wires, as a 27 ps
 speed-up of the west branch would give, is for the next clean-build release run to measure.
+
+The pin-budget ECO and its sign-off
+-----------------------------------
+
+Round 1 (choose 137 s, apply with its routing 1,288 s) left one failure on the flow's extraction: u_part1
+``scan_in[1]``, whose repeater round 1 had removed, keeps 24.5 ps on the top's side (the choose step had estimated
+69.0 ps). Round 2 (choose 65 s, apply 1,460 s) resized that pin's port buffer ``input5805`` to BUFx12f_SL, estimated
+at 76.5 ps on the top's side and 45.7 ps over its hold budget. The router ended both rounds with 0 violations.
+
+``signoff run signoff/vcor_top_eco1.toml -j 8 --release``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL vcor_top_eco1 (not signed off): 31 passed; failed: clocks; not applicable: antenna, rebuilt
+   figures: placed_cells=49697 cell_area_um2=7010.9 power_mw=128.77 setup_slack_ns=0.012374 hold_slack_ns=0.013342
+   frozen  ports, pins, pin_order, outline, clock_tree, logic: 0 changes
+   goals   cells_added 0 (at most 10), cells_removed 5 (13), cells_resized 6 (19), cells_moved 0 (29),
+           nets_rerouted 216 (461)
+   clocks  port_skew/func/SS/clk 0.050596 ns (at most 0.05), data_s1[47]$_DFF_P_/CLK at 0.3854, mean 0.436;
+           4 of 802 port registers over
+   drc 152 of 759 windows, 0 judged markers; mutants 26 of 30, 18 of 20; faults 2 of 2; record 19 of 19
+
+The ECO's figures lie inside the goals that release 1.0's two plans had set (the goals were not set again from this
+top's plans, since these are smaller in every figure). The clock tree is frozen and equal to v4's, and the port
+skew moved by 0.6 ps with the wires that the router moved beside the ECO's nets: it fails by 0.6 ps on the same
+registers.
+
+Own checks on the ECO's database
+--------------------------------
+
+``make check-own`` with ``CHECK_SOURCE=signoff SIGNOFF_TOP_OUT=build/signoff/vcor_top_eco1 CHECK_TAG=_eco1
+FLAT_HOLD_FLOOR_NS=0.005``, on sign-off's netlists and parasitics of the partition and of the ECO's top:
+
+.. code-block:: text
+
+   FOUR-STATE PASS: 5596 cycles after a 8-cycle reset, 2112 result beats, 2796 snapshot beats
+   PASS partition starting utilization 54.11%, target 54% within 1 point
+   PASS part SLVT 2490 of 33881 cells, 7.35%;  top SLVT 3665 of 49697 cells, 7.37%, limit 32%
+   PASS top outline 329.6 x 225.7 um, ratio 1.460;  vertical channel 10.044 um, middle channel 11.880 um
+   flat func slow setup 0.0124 hold 0.0321   func fast setup 0.2047 hold 0.0087   (ns)
+   flat shift slow setup 4.5124 hold 0.0321  shift fast setup 4.7049 hold 0.0087
+   PASS flat timing: no negative setup or hold slack, hold at least 0.0050 ns in func, shift at slow, fast
+   PASS pin budgets: both sides of 96 groups of four copies keep at least 30 ps, and 16 groups keep their hold
+        budgets, in func, shift at slow, fast
+   SCAN PASS: 4 chains, 4517 flops, 1194 cycles, 4780 bits checked, 4 capture edges     (partition)
+
+The pin budgets hold on sign-off's files for the first time on a top built from one clean build: the closest pin
+keeps 36.1 ps on the top's side (u_part0 ``scan_in``), the partition's side of every group keeps 58.3 ps or more,
+and every ``scan_in`` arrives 56.5 ps or more after its copy's mean clock at FF against the 40 ps hold budget
+(``doc/budgets_per_copy.rst``, written by ``scripts/budget_table.py`` from these tables). Flat hold is +8.7 ps.

@@ -33,23 +33,23 @@ SRAM powers as specified (power, IR drop, paths through the SRAMs) are estimates
 | Partition sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS under the release bars, 29 checks: setup +32.8 ps, hold +8.8 ps over every mode and corner, DRC (36 of 100 windows), LVS, IR 0.20% of its 1.0% share, coverage 100% of lines and branches (release 1.0: PASS, 44b1717, v1) | 46c541e, v4 | met |
 | Top sign-off | SIGNOFF PASS | release 1.1: SIGNOFF FAIL under the release bars, 30 of 31 checks pass (LVS, DRC of 152 of 759 windows, IR, electrical, slack, gate-level simulation, mutants, coverage, levels and goals among them); clocks fails on the port-register skew (below). Release 1.0: SIGNOFF PASS, 30 checks (44b1717, v1) | 46c541e, v4 | open for release 1.1 |
 | Setup and hold at 1.0 GHz, top | closed at SS and FF, extracted | setup +12.4 ps (SS), hold +13.4 ps (FF), every mode and corner (release 1.0: +14.9, +12.7 ps, v1) | 46c541e, v4 | met (paths through the SRAMs are estimates) |
-| Setup and hold, flat across both levels | closed, hold at least +5 ps | setup +14.9 ps, hold +8.8 ps (FF) and +32.8 ps (SS), both modes | 44b1717, v1 | met |
+| Setup and hold, flat across both levels | closed, hold at least +5 ps | setup +12.4 ps, hold +8.7 ps (FF) and +32.1 ps (SS), both modes, on the ECO's database (`make check-own`, hold floor 5 ps) | 46c541e, v4 | met |
 | Slew at the top | at most 0.32 ns | no pin over at any corner (worst 0.3195 ns at SS) | 46c541e, v4 | met |
-| Partition pin budgets in all four contexts | each side keeps 30 ps in every context, corner and mode | every pin of every copy but: u_part2's `scan_in` on the top's side (-10.2 to 27.0 ps), u_part3's `scan_out[2]` on the top's side (24.5 ps), and u_part1's and u_part3's `scan_in` earliest arrivals at FF (27.4 to 39.8 ps against the 40 ps hold budget); the partition's side of `scan_in` now keeps 109.5 ps or more (was -4.7) | 44b1717, v1; ECO's two rounds in a development run on v2's top (flow's and sign-off's extraction; that database's signoff --record run PASS, not the release run): every pin of every copy, both sides, the closest 35.5 ps on the top's side (u_part1 `scan_in[0]`), every `scan_in` at least 48.0 ps after its copy's mean clock at FF | 57c55c1, e1 | open until the release run of 1.1 measures it on sign-off's files |
-| Copies' clock balance | within 15 ps of the top's port registers | -6.7 to +5.7 ps at SS (placement estimates, after the tree) | 44b1717, v1 | met |
+| Partition pin budgets in all four contexts | each side keeps 30 ps in every context, corner and mode | after the ECO's two rounds on v4's top, on sign-off's files: both sides of all 96 pin groups of the four copies keep 30 ps in func and shift at SS and FF, the closest 36.1 ps (u_part0 `scan_in`, top's side), and every `scan_in` arrives 56.5 ps or more after its copy's mean clock at FF (budget 40); before the ECO, 6 failures on the top's side of `scan_in` (`doc/budgets_per_copy.rst`) | 46c541e, v4 | met on the ECO's layout; open until a signed-off release carries it |
+| Copies' clock balance | within 15 ps of the top's port registers | +5.5 to +13.4 ps at SS (placement estimates, after the tree) | 46c541e, v4 | met |
 | Port-register skew, top | within 50 ps of the mean (signoff's clocks check) | 51.2 ps at SS (10 of 802 port registers over, the west strip's `data_s1`), 31.8 at TT, 23.7 at FF; release 1.0: 48.7 ps at SS (v1) | 46c541e, v4 | not met for release 1.1 |
 | Static IR drop | at most 3% (1.0% partition, 2.0% top) | partition 0.20%; top 1.21% (VDD) and 1.40% (VSS), each partition at its own run's 23.59 mW | 46c541e, v4 | met (estimate) |
 | SLVT share, each level | at most 32% | partition 7.35%, top 7.36% (routed) | 46c541e, v4 | met |
 | Scan hold buffers at the top | the chains' order set by clock leaf | 6,279 hold buffers after the tree at a 15 ps margin (7,059 at 8 ps in r2), 171 lock-up latches; 49,554 cells at the end (50,723 in r3) | 44b1717, v1 | met |
-| Partition starting utilization | 54% | 53.98% at floorplan (die 96.66 um square) | 44b1717, v1 | met |
+| Partition starting utilization | 54% | 54.11% at floorplan (die 96.66 um square) | 46c541e, v4 | met |
 | Scan | every chain shifts | 20 chains, 26,276 flops, 2,136 cycles, through both levels' signed-off netlists, with the top's reordered chains and their 171 latches; the partition alone 4 chains, 4,497 flops | 44b1717, v1 | met |
 | Ingress to every counter | equal, at most 5 cycles | 5 and 5 (bench `test=latency`, which fails on any other value; RTL and both levels' netlists in sign-off's bench and gate-level checks) | 46c541e, v4 | met |
 | Snapshot bus | exactly 3 cycles | 3 (bench `test=latency`, as above) | 46c541e, v4 | met |
 | Readout after a marker, `res_ready` high | at most 1,200 cycles | 1,077 (bench `test=workload`); a readout begun with an overrun and a waiting grid packet keeps the bound (bench `test=overrun_load`) | 46c541e, v4 | met |
 | Power, typical corner | (estimate) | partition 23.59 mW, top 128.8 mW with the four partitions, on the bench's workload | 46c541e, v4 | estimate |
 | Top outline | about 3:2, channels at most 12 um | 329.616 x 225.720 um (1.46), channels 10.0 and 11.9 um | 44b1717, v1 | met |
-| Partition size | about 25,000 cells | 31,167 cells after synthesis (`SHORT_W` 12) | cee3fcb, p1 | over plan |
-| Top's own logic | about 17,000 cells | 37,300 cells after synthesis | dcddde2, t2 | over plan |
+| Partition size | about 25,000 cells | 31,272 cells after synthesis (`SHORT_W` 12) | 46c541e, v4 | over plan |
+| Top's own logic | about 17,000 cells | 37,271 cells after synthesis | 46c541e, v4 | over plan |
 | Mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, partition 30 of 30 and 19 of 20; the survivors stand, each with the reason no port-level test reaches it (`runs/m2_mutants.rst`, `runs/b2_repair_benches.rst`) | 46c541e, v4 | met |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.6% of branches, partition 100% and 100% | 46c541e, v4 | met |
 
@@ -162,8 +162,11 @@ configuration), mended in 7292a61; the check passes on v4's floorplan.
   15 ps, on the chain's nets estimated with their extracted totals. It legalizes only new and resized cells, routes
   only their nets and writes `7_eco_r1.*`. Round 2 does the same on round 1's routed result and writes `7_eco.*`.
   `signoff/vcor_top_eco1.toml` signs it off with the same locked limits, a `[frozen]` table on the routed top and
-  goals on the frozen figures, which were set from the ECO's two plans on release 1.0's top and must be set again
-  from its plans on the new top. `make signoff` builds both levels, signs them off, applies the ECO, signs it off
+  goals on the frozen figures, set from the ECO's two plans on release 1.0's top. On v4's top the ECO planned 11
+  changes for 6 pins and then 1 for 1 pin; its sign-off under the release bars passed frozen (ports, pins, order,
+  outline, tree and logic unchanged) and every goal (0 cells added, 5 removed, 6 resized, 0 moved, 216 nets
+  rerouted) and failed only the port-register skew that the frozen tree keeps (50.6 ps). The own checks on its
+  database pass: flat timing, the pin budgets (all 96 groups of the four copies, both sides), scan and targets. `make signoff` builds both levels, signs them off, applies the ECO, signs it off
   and runs the own checks on it, with flat hold held to +5 ps; `make handoff` takes the top's views from the ECO.
 - The ECO on release 1.0's top (`runs/e1_pin_budget_eco.rst`, fifth attempt, 57c55c1): in a development run on run
   v2's top it closed every pin budget (every pin of every copy keeps 30 ps on both sides, the closest 35.5 ps; every
