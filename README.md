@@ -196,8 +196,9 @@ runs the reference model's tests, the proof of the spacing counter's saturation 
 among them), the four-state simulation, the partition's flow through global placement with the floorplan checks
 (chain members, port pairs and chain ends among them, and a chain file with one flop left out, which must fail),
 and `signoff run --early` on both levels, the unit benches and their mutant patches (`make units`, `make
-units-fail`), and `signoff validate` on the three sign-off configurations. `.ci/run` calls it; it passed (12 of 12)
-in about 10 minutes on 15 cores from a clean clone with an empty `HOME` at commits 957be80, c271e13, 959b7e9, ef3781e, 24a5a3e, 9044eb1 and 5dd76b3 (the repaired RTL with its new tests, 8 to 9 minutes).
+units-fail`), the feed-point check on a moved point, which must fail (`make check-power-sources-fail`), and
+`signoff validate` on the three sign-off configurations. `.ci/run` calls it; it passed (12 of 12)
+in about 10 minutes on 15 cores from a clean clone with an empty `HOME` at commits 957be80, c271e13, 959b7e9, ef3781e, 24a5a3e, 9044eb1 and 5dd76b3 (the repaired RTL with its new tests, 8 to 9 minutes), and 13 of 13 at 0499f1e, which adds the feed-point check's bad input.
 The project's own layout checks (`make check-own`: flat timing,
 partition pin budgets on both sides, scan shift through all 20 chains, outline and utilization targets, four-state)
 and each one's bad-input run (`make check-own-fail`) need the routed databases and run from `make signoff`, as do
