@@ -20,7 +20,7 @@ signed off; the cause and the repair in the clock-tree stage are under "Release 
 
 The RTL of release 1.0 is ab21fce; the repaired RTL of release 1.1 is c45a43c (see below).
 
-![vcor_top layout of run v1: four partitions in two columns, the channels between them, the east column with the normalization pipeline and its memories, port buses by edge](runs/layout.png)
+![vcor_top layout of release run v4 after the pin-budget ECO: four partitions in two columns, the channels between them, the east column with the normalization pipeline and its memories, port buses by edge](runs/layout_v4_eco1.png)
 
 ## Targets and results
 
@@ -71,7 +71,7 @@ Open, with what limits each:
   (`runs/m3_unit_benches.rst`); 11, 101 and 110 leave a clock gate or a memory enable on, which changes power and
   nothing at the ports; 23 and 95 keep the reasons of `runs/m2_mutants.rst`.
 
-The layout picture above is the top of v1; the partition of v1 is in `runs/layout_part.png`.
+The layout picture above is v4's top after the ECO (`make picture-eco1`); v4's partition is in `runs/layout_v4_part.png`, and release 1.0's v1 in `runs/layout.png` and `runs/layout_part.png`.
 
 ## RTL freeze
 
