@@ -233,3 +233,19 @@ The pin budgets hold on sign-off's files for the first time on a top built from 
 keeps 36.1 ps on the top's side (u_part0 ``scan_in``), the partition's side of every group keeps 58.3 ps or more,
 and every ``scan_in`` arrives 56.5 ps or more after its copy's mean clock at FF against the 40 ps hold budget
 (``doc/budgets_per_copy.rst``, written by ``scripts/budget_table.py`` from these tables). Flat hold is +8.7 ps.
+
+The top's scan shift then passed (``SCAN PASS: 20 chains, 26391 flops, 2145 cycles, 42920 bits checked, 4 capture
+edges``), and ``check-own: all 5 checks passed``.
+
+``make check-own-fail`` (each own check on its bad input): flat, flat_hold_floor, budgets_top, budgets_partition,
+budgets_hold, four_state_reset, four_state_copy, scan_cut, scan_control and targets failed as they must.
+**scan_swap did not**: with flops 500 and 501 of the partition's chain 1 exchanged in a copy of the chain file,
+the shift passed (``SCAN PASS: 4 chains, 4517 flops, 1194 cycles, 4780 bits checked``). This is a weakness of the
+scan check, listed here and in the README: ``tb/vcor_scan_tb.sv`` compares each flop's output once, after one
+random pattern has been shifted in (4,780 bits checked for 4,517 flops), and expects flop j to hold
+``pattern[t - j + 1] ^ (j odd)``. Two neighbouring flops exchanged in the chain file are then told apart only when
+their two pattern bits are equal, which holds for half of all pairs; the partition's new chain order (the RTL
+repair added 20 flops) put flops 500 and 501 of chain 1 on a pair that the pattern cannot tell apart. This is by
+reading the bench, not by a run with other patterns. A better test shifts a second pattern in which every
+neighbouring pair differs; the bad input stays as it is. ``make signoff`` ended with status 1 (this miss, the two
+top sign-offs and the feed-point check).

@@ -66,6 +66,10 @@ Open, with what limits each:
   The fourth and fifth attempts are the timing ECO of release 1.1 (`make eco1`): in a development run on release
   1.0's top it closed every pin, and in v4 (below) it takes the six failures of the new top's `scan_in` pins in
   two rounds. It stays open until a signed-off release carries it.
+- The scan check's bad input `scan_swap` (two neighbouring flops exchanged in the partition's chain file) did not
+  fail on v4's partition: the bench compares each flop once, after one random pattern, and tells two neighbours
+  apart only where their pattern bits are equal (half of all pairs). The check needs a second pattern in which
+  every neighbouring pair differs (`runs/v4_release_1_1.rst`). Every other own check failed on its bad input.
 - Mutant survivors at the top (v4: 6, 11, 16 and 23 of the main draw, 95 and 101 of the control draw; the
   partition's 110): unit benches kill 6 and 16 outside the mutant check, which cannot run them
   (`runs/m3_unit_benches.rst`); 11, 101 and 110 leave a clock gate or a memory enable on, which changes power and
@@ -166,7 +170,8 @@ configuration), mended in 7292a61; the check passes on v4's floorplan.
   changes for 6 pins and then 1 for 1 pin; its sign-off under the release bars passed frozen (ports, pins, order,
   outline, tree and logic unchanged) and every goal (0 cells added, 5 removed, 6 resized, 0 moved, 216 nets
   rerouted) and failed only the port-register skew that the frozen tree keeps (50.6 ps). The own checks on its
-  database pass: flat timing, the pin budgets (all 96 groups of the four copies, both sides), scan and targets. `make signoff` builds both levels, signs them off, applies the ECO, signs it off
+  database pass: flat timing, the pin budgets (all 96 groups of the four copies, both sides), scan through all 20
+  chains, four-state and targets; of their bad inputs, `scan_swap` did not fail (open list above). `make signoff` builds both levels, signs them off, applies the ECO, signs it off
   and runs the own checks on it, with flat hold held to +5 ps; `make handoff` takes the top's views from the ECO.
 - The ECO on release 1.0's top (`runs/e1_pin_budget_eco.rst`, fifth attempt, 57c55c1): in a development run on run
   v2's top it closed every pin budget (every pin of every copy keeps 30 ps on both sides, the closest 35.5 ps; every
