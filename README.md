@@ -42,7 +42,7 @@ SRAM powers as specified (power, IR drop, paths through the SRAMs) are estimates
 | SLVT share, each level | at most 32% | partition 7.35%, top 7.36% (routed) | 46c541e, v4 | met |
 | Scan hold buffers at the top | the chains' order set by clock leaf | 6,279 hold buffers after the tree at a 15 ps margin (7,059 at 8 ps in r2), 171 lock-up latches; 49,554 cells at the end (50,723 in r3) | 44b1717, v1 | met |
 | Partition starting utilization | 54% | 54.11% at floorplan (die 96.66 um square) | 46c541e, v4 | met |
-| Scan | every chain shifts | 20 chains, 26,276 flops, 2,136 cycles, through both levels' signed-off netlists, with the top's reordered chains and their 171 latches; the partition alone 4 chains, 4,497 flops | 44b1717, v1 | met |
+| Scan | every chain shifts | 20 chains, 26,391 flops, 2,145 cycles, through the partition's signed-off netlist and the ECO top's sign-off netlist, with the top's reordered chains and lock-up latches; the partition alone 4 chains, 4,517 flops. The check's swap bad input did not fail (open list) | 46c541e, v4 | met |
 | Ingress to every counter | equal, at most 5 cycles | 5 and 5 (bench `test=latency`, which fails on any other value; RTL and both levels' netlists in sign-off's bench and gate-level checks) | 46c541e, v4 | met |
 | Snapshot bus | exactly 3 cycles | 3 (bench `test=latency`, as above) | 46c541e, v4 | met |
 | Readout after a marker, `res_ready` high | at most 1,200 cycles | 1,077 (bench `test=workload`); a readout begun with an overrun and a waiting grid packet keeps the bound (bench `test=overrun_load`) | 46c541e, v4 | met |
