@@ -6,8 +6,11 @@
 // then holds scan_en and test_mode at 1 and shifts a random pattern into every chain at 100 MHz, and ends with two
 // more capture edges. Each flop of an ASAP7 chain is an SDFH, which has only QN, so the data inverts at every stage:
 // after shift edge t, flop j of a chain (from 1 at scan_in) holds the bit that entered at edge t - j + 1, inverted
-// when j is odd, and scan_out is the last flop's QN. Once a chain is full, every scan_out bit must match, and after the
-// last shift edge every flop must hold its bit. Nothing may be X or Z.
+// when j is odd, and scan_out is the last flop's QN. Once a chain is full, every scan_out bit must match. The shift
+// runs 64 edges past the longest chain, and after each of the last 65 edges, from the one that fills the longest
+// chain, every flop must hold its bit. The pattern comes in equal pairs (edges 2m - 1 and 2m shift in one random bit),
+// so that after one of any two consecutive edges two neighbouring flops hold equal bits and their QN must differ: an
+// exchange of two neighbours in the chain file always fails. Nothing may be X or Z.
 // Plusargs: +chains=FILE, one line "port length offset" for each chain (offset into the harness's flop vector);
 // +capture_setup_ns=N, the time from the fall of scan_en to the first of the last capture edges (20 unless given,
 // at least 4).
@@ -155,10 +158,14 @@ module vcor_scan_tb;
                 longest = chain_length[c];
         cycles = longest + EXTRA_CYCLES;
 
+        // One random bit for each pair of edges 2m - 1 and 2m
         pattern = new[PORTS * (cycles + 1)];
         for (int p = 0; p < PORTS; p++)
             for (int t = 1; t <= cycles; t++)
-                pattern[p * (cycles + 1) + t] = $urandom_range(0, 1);
+                if (t % 2 == 1)
+                    pattern[p * (cycles + 1) + t] = $urandom_range(0, 1);
+                else
+                    pattern[p * (cycles + 1) + t] = pattern[p * (cycles + 1) + t - 1];
 
         if (!$value$plusargs("capture_setup_ns=%f", capture_setup_ns))
             capture_setup_ns = 2.0 * CONTROL_SETTLE;
@@ -185,17 +192,18 @@ module vcor_scan_tb;
                                     expected_qn(chain_port[c], chain_length[c], t), chain_length[c]));
                 checked_bits++;
             end
-        end
 
-        // Every flop holds its bit after the last edge
-        for (int c = 0; c < chains; c++)
-            for (int j = 1; j <= chain_length[c]; j++) begin
-                if (flop_qn[chain_offset[c] + j - 1] !== expected_qn(chain_port[c], j, cycles))
-                    error($sformatf("chain at port %0d, flop %0d of %0d: QN is %b, expected %b", chain_port[c], j,
-                                    chain_length[c], flop_qn[chain_offset[c] + j - 1],
-                                    expected_qn(chain_port[c], j, cycles)));
-                checked_bits++;
-            end
+            // Every flop holds its bit once every chain is full
+            if (t >= longest)
+                for (int c = 0; c < chains; c++)
+                    for (int j = 1; j <= chain_length[c]; j++) begin
+                        if (flop_qn[chain_offset[c] + j - 1] !== expected_qn(chain_port[c], j, t))
+                            error($sformatf("chain at port %0d, flop %0d of %0d, edge %0d: QN is %b, expected %b",
+                                            chain_port[c], j, chain_length[c], t, flop_qn[chain_offset[c] + j - 1],
+                                            expected_qn(chain_port[c], j, t)));
+                        checked_bits++;
+                    end
+        end
 
         // Capture edges after the shift, then test mode left
         set_controls(1'b0, 1'b1, capture_setup_ns);
