@@ -458,3 +458,23 @@ are placement estimates. Area is the standard-cell area without taps. A record o
      - 0
      - 0
      - 7,011
+   * - `v5 <v5_release_1_1.rst>`_
+     - 10664d6
+     - vcor_part
+     - release run of 1.1 from a clean build: signoff --release PASS, 29 checks, layout byte for byte v4's
+     - +32.8
+     - 0
+     - +8.8 (fast)
+     - 0
+     - 0
+     - 4,528
+   * - `v5 <v5_release_1_1.rst>`_
+     - 10664d6
+     - vcor_top
+     - release run of 1.1 with the tree stage's region delay stages: signoff --release PASS, 31 checks; port-register skew 26.4 ps (v4 51.2)
+     - +25.0
+     - 0
+     - +4.5 (fast)
+     - 0
+     - 0
+     - 7,003

@@ -11,12 +11,12 @@ the three stations of a 256-bit snapshot bus. Release 1.0 (below) is routed to G
 bars: `vcor_part` and `vcor_top` each have SIGNOFF PASS (run v1), and setup and hold close flat across both levels
 with at least 8.8 ps of hold. One own check stays open there: the partition pin budgets. Release 1.1 (below)
 repairs six faults of the RTL found against the interface document and the hand-off's SDC view, and is laid out
-again from the repaired RTL, with a timing ECO on the routed top for the pin budgets. Its release run v4 (commit
-46c541e, one `make signoff` from an empty `build/`) gives the partition SIGNOFF PASS under the release bars, and
-the top SIGNOFF FAIL on one item of 31 checks: the port-register skew at SS is 51.2 ps against signoff's 50 ps (10 of
-802 port registers, the sample ingress's first stage in the west strip). Every other check of the top passes, among
-them setup +12.4 ps, hold +13.4 ps, LVS, DRC, IR drop, slew, mutants and coverage. Release 1.1 is therefore not
-signed off; the cause and the repair in the clock-tree stage are under "Release 1.1" below.
+again from the repaired RTL, with a timing ECO on the routed top for the pin budgets. Its release run v5 (commit
+10664d6, the steps of `make signoff` from an empty `build/`, `runs/v5_release_1_1.rst`) gives both levels SIGNOFF
+PASS under signoff's release bars: `vcor_part` (29 checks) and `vcor_top` (31 checks; setup +25.0 ps, hold +4.5 ps,
+port-register skew 26.4 ps against 50). The earlier release run v4 had failed the top on that skew alone (51.2 ps);
+the repair is the clock-region delay stages of the tree stage (084dc25). The pin-budget ECO's sign-off and the own
+checks on its database are recorded under "Release 1.1" below.
 
 The RTL of release 1.0 is ab21fce; the repaired RTL of release 1.1 is c45a43c (see below).
 
@@ -30,36 +30,31 @@ SRAM powers as specified (power, IR drop, paths through the SRAMs) are estimates
 
 | Target | Specification | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS under the release bars, 29 checks: setup +32.8 ps, hold +8.8 ps over every mode and corner, DRC (36 of 100 windows), LVS, IR 0.20% of its 1.0% share, coverage 100% of lines and branches (release 1.0: PASS, 44b1717, v1) | 46c541e, v4 | met |
-| Top sign-off | SIGNOFF PASS | release 1.1: SIGNOFF FAIL under the release bars, 30 of 31 checks pass (LVS, DRC of 152 of 759 windows, IR, electrical, slack, gate-level simulation, mutants, coverage, levels and goals among them); clocks fails on the port-register skew (below). Release 1.0: SIGNOFF PASS, 30 checks (44b1717, v1) | 46c541e, v4 | open for release 1.1 |
-| Setup and hold at 1.0 GHz, top | closed at SS and FF, extracted | setup +12.4 ps (SS), hold +13.4 ps (FF), every mode and corner (release 1.0: +14.9, +12.7 ps, v1) | 46c541e, v4 | met (paths through the SRAMs are estimates) |
+| Partition sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS under the release bars, 29 checks: setup +32.8 ps, hold +8.8 ps over every mode and corner, LVS, DRC, IR 0.20% of its 1.0% share, coverage 100% of lines and branches; layout byte for byte v4's (release 1.0: PASS, 44b1717, v1) | 10664d6, v5 | met |
+| Top sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS under the release bars, 31 checks (LVS, DRC, IR, electrical, slack, clocks, gate-level simulation, mutants, coverage, faults, levels and goals among them); v4 had failed clocks alone. Release 1.0: SIGNOFF PASS, 30 checks (44b1717, v1) | 10664d6, v5 | met |
+| Setup and hold at 1.0 GHz, top | closed at SS and FF, extracted | setup +25.0 ps (SS), hold +4.5 ps (FF, the input `cfg_data[3]` against its port constraint), every mode and corner (v4: +12.4, +13.4 ps; release 1.0: +14.9, +12.7 ps, v1) | 10664d6, v5 | met (paths through the SRAMs are estimates) |
 | Setup and hold, flat across both levels | closed, hold at least +5 ps | setup +12.4 ps, hold +8.7 ps (FF) and +32.1 ps (SS), both modes, on the ECO's database (`make check-own`, hold floor 5 ps) | 46c541e, v4 | met |
-| Slew at the top | at most 0.32 ns | no pin over at any corner (worst 0.3195 ns at SS) | 46c541e, v4 | met |
+| Slew at the top | at most 0.32 ns | no pin over at any corner (worst 0.3141 ns at SS) | 10664d6, v5 | met |
 | Partition pin budgets in all four contexts | each side keeps 30 ps in every context, corner and mode | after the ECO's two rounds on v4's top, on sign-off's files: both sides of all 96 pin groups of the four copies keep 30 ps in func and shift at SS and FF, the closest 36.1 ps (u_part0 `scan_in`, top's side), and every `scan_in` arrives 56.5 ps or more after its copy's mean clock at FF (budget 40); before the ECO, 6 failures on the top's side of `scan_in` (`doc/budgets_per_copy.rst`) | 46c541e, v4 | met on the ECO's layout; open until a signed-off release carries it |
-| Copies' clock balance | within 15 ps of the top's port registers | +5.5 to +13.4 ps at SS (placement estimates, after the tree) | 46c541e, v4 | met |
-| Port-register skew, top | within 50 ps of the mean (signoff's clocks check) | 51.2 ps at SS (10 of 802 port registers over, the west strip's `data_s1`), 31.8 at TT, 23.7 at FF; release 1.0: 48.7 ps at SS (v1) | 46c541e, v4 | not met for release 1.1 |
-| Static IR drop | at most 3% (1.0% partition, 2.0% top) | partition 0.20%; top 1.21% (VDD) and 1.40% (VSS), each partition at its own run's 23.59 mW | 46c541e, v4 | met (estimate) |
-| SLVT share, each level | at most 32% | partition 7.35%, top 7.36% (routed) | 46c541e, v4 | met |
+| Copies' clock balance | within 15 ps of the top's port registers | -7.0 to +4.1 ps at SS (placement estimates, after the tree) | 10664d6, v5 | met |
+| Port-register skew, top | within 50 ps of the mean (signoff's clocks check) | 26.4 ps at SS (0 of 802 port registers over), 19.6 at TT, 22.8 at FF; v4 51.2 ps at SS; release 1.0: 48.7 ps (v1) | 10664d6, v5 | met |
+| Static IR drop | at most 3% (1.0% partition, 2.0% top) | partition 0.20%; top 1.21% (VDD) and 1.40% (VSS), each partition at its own run's 23.59 mW | 10664d6, v5 | met (estimate) |
+| SLVT share, each level | at most 32% | partition 7.35%, top 7.39% (routed) | 10664d6, v5 | met |
 | Scan hold buffers at the top | the chains' order set by clock leaf | 6,279 hold buffers after the tree at a 15 ps margin (7,059 at 8 ps in r2), 171 lock-up latches; 49,554 cells at the end (50,723 in r3) | 44b1717, v1 | met |
 | Partition starting utilization | 54% | 54.11% at floorplan (die 96.66 um square) | 46c541e, v4 | met |
 | Scan | every chain shifts | 20 chains, 26,391 flops, 2,145 cycles, through the partition's signed-off netlist and the ECO top's sign-off netlist, with the top's reordered chains and lock-up latches; the partition alone 4 chains, 4,517 flops. The check's swap bad input did not fail (open list) | 46c541e, v4 | met |
 | Ingress to every counter | equal, at most 5 cycles | 5 and 5 (bench `test=latency`, which fails on any other value; RTL and both levels' netlists in sign-off's bench and gate-level checks) | 46c541e, v4 | met |
 | Snapshot bus | exactly 3 cycles | 3 (bench `test=latency`, as above) | 46c541e, v4 | met |
 | Readout after a marker, `res_ready` high | at most 1,200 cycles | 1,077 (bench `test=workload`); a readout begun with an overrun and a waiting grid packet keeps the bound (bench `test=overrun_load`) | 46c541e, v4 | met |
-| Power, typical corner | (estimate) | partition 23.59 mW, top 128.8 mW with the four partitions, on the bench's workload | 46c541e, v4 | estimate |
+| Power, typical corner | (estimate) | partition 23.59 mW, top 128.6 mW with the four partitions, on the bench's workload | 10664d6, v5 | estimate |
 | Top outline | about 3:2, channels at most 12 um | 329.616 x 225.720 um (1.46), channels 10.0 and 11.9 um | 44b1717, v1 | met |
 | Partition size | about 25,000 cells | 31,272 cells after synthesis (`SHORT_W` 12) | 46c541e, v4 | over plan |
 | Top's own logic | about 17,000 cells | 37,271 cells after synthesis | 46c541e, v4 | over plan |
-| Mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, partition 30 of 30 and 19 of 20; the survivors stand, each with the reason no port-level test reaches it (`runs/m2_mutants.rst`, `runs/b2_repair_benches.rst`) | 46c541e, v4 | met |
-| Coverage | 90% of lines and branches | top 100% of lines and 99.6% of branches, partition 100% and 100% | 46c541e, v4 | met |
+| Mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, partition 30 of 30 and 19 of 20; the survivors stand, each with the reason no port-level test reaches it (`runs/m2_mutants.rst`, `runs/b2_repair_benches.rst`) | 10664d6, v5 | met |
+| Coverage | 90% of lines and branches | top 100% of lines and 99.6% of branches, partition 100% and 100% | 10664d6, v5 | met |
 
 Open, with what limits each:
 
-- Top sign-off of release 1.1 (`signoff/pending`): the port-register skew at SS, 51.2 ps against 50 in v4 (release
-  1.0's v1 passed at 48.7 ps, d20 measured 37.2). The west strip's sample ingress registers hang on a clock region
-  whose root buffer had no delay stage, and its routed wires came out about 27 ps faster than the tree stage's
-  estimate. 084dc25 adds delay stages ahead of an early region's root buffer in the tree stage; measured to global
-  route only (dev22), so a clean-build release run must still route and sign it off.
 - Partition pin budgets (own check, `signoff/pending`), after three attempts: the 0.60 ns split (f2, f3), the
   0.75 ns split with the first flop at the pin (f4), and in v1 a 40 ps hold budget on `scan_in` with repeaters on
   the top's 16 `scan_in` nets, which left u_part2's `scan_in` and u_part3's `scan_out[2]` short on the top's side.
@@ -118,6 +113,12 @@ the top's sign-off configuration now shares its settings with the ECO's (`signof
 two `[[fault]]` entries for the unit benches.
 
 ## Release 1.1 (not signed off)
+
+Release run v5 (10664d6, `runs/v5_release_1_1.rst`) built both levels again from an empty `build/` with the
+tree stage's clock-region delay stages (084dc25) and the top on 12 threads. Both levels have SIGNOFF PASS under the
+release bars: the partition with v4's figures (its layout is byte for byte v4's), the top with 31 checks, setup
++25.0 ps, hold +4.5 ps and a port-register skew of 26.4 ps (v4: 51.2). The ECO's sign-off and the own checks on
+v5 follow below when measured; the account of v4 that follows is kept as that run's record.
 
 Release 1.1 is release 1.0's design with six faults of the RTL and the hand-off's SDC view repaired, laid out again
 from the repaired RTL, and with the partition pin budgets closed by a timing ECO on the routed top. Its release run
