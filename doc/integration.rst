@@ -23,17 +23,17 @@ timing failures, since flat timing passes. Release 1.1's ECO on the top met them
 1.0's top (below, "After release 1.1's ECO"). The DRC deck samples windows (152 of the top's 759 and 36 of the
 partition's 100 in each draw; v1 adds two more draws at each level).
 
-Release 1.1 is not signed off. Its RTL differs from release 1.0's where the interface document has been corrected:
+Release 1.1 is signed off. Its RTL differs from release 1.0's where the interface document has been corrected:
 the configuration link writes every table and grid word that it accepted before a reset, a marker sets the overrun
 bit only when beats are lost, a readout begun with an overrun gives a waiting grid write at most one issue cycle in
 16, and at out-of-range spacings below 496 cycles the power windows and the unswept counters' counts are as the
-interface document gives them. Its release run v4 (commit 46c541e, one clean build under the release bars) gives
-the partition SIGNOFF PASS (setup +32.8 ps, hold +8.8 ps, drop 0.20%) and the top SIGNOFF FAIL on one item: the
-sample ingress's first-stage registers in the west strip are clocked up to 51.2 ps before the mean register clock
-at the slow corner, against the 50 ps that sign-off allows a port register. Every other check of the top passes
-(setup +12.4 ps, hold +13.4 ps, drops 1.21% and 1.40%, LVS and DRC), and flat timing across both levels closes
-(setup +12.4 ps, hold +8.7 ps). The repair is in the flow's tree stage and has not yet been routed; the figures
-below are release 1.0's or v4's, as each says.
+interface document gives them. Its release run v5 (commit 10664d6, a clean build under the release bars) gives the
+partition SIGNOFF PASS (setup +32.8 ps, hold +8.8 ps, drop 0.20%), the top SIGNOFF PASS (setup +25.0 ps, hold
++4.5 ps, drops 1.21% and 1.40%, port registers within 26.4 ps of the mean register clock at the slow corner, against
+the 50 ps that sign-off allows), and the top after the pin-budget ECO, from which the hand-off is made, SIGNOFF PASS
+(setup +25.1 ps, hold +6.9 ps). Flat timing across both levels closes on the ECO's layout (setup +25.1 ps, hold
++8.6 ps), and every copy's pins keep their budgets (the closest 37.4 ps on the top's side of u_part1's
+``scan_in``). The figures below are release 1.0's, v4's or v5's, as each says.
 
 Hand-off views
 --------------

@@ -478,3 +478,13 @@ are placement estimates. Area is the standard-cell area without taps. A record o
      - 0
      - 0
      - 7,003
+   * - `v5 <v5_release_1_1.rst>`_
+     - 10664d6
+     - vcor_top_eco1
+     - release run of 1.1, pin-budget ECO (25 + 2 changes): signoff --release PASS, 32 checks, frozen and goals; own checks all PASS, every bad input fails
+     - +25.1
+     - 0
+     - +6.9 (fast)
+     - 0
+     - 0
+     - 7,001

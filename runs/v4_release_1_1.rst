@@ -246,6 +246,6 @@ random pattern has been shifted in (4,780 bits checked for 4,517 flops), and exp
 ``pattern[t - j + 1] ^ (j odd)``. Two neighbouring flops exchanged in the chain file are then told apart only when
 their two pattern bits are equal, which holds for half of all pairs; the partition's new chain order (the RTL
 repair added 20 flops) put flops 500 and 501 of chain 1 on a pair that the pattern cannot tell apart. This is by
-reading the bench, not by a run with other patterns. A better test shifts a second pattern in which every
-neighbouring pair differs; the bad input stays as it is. ``make signoff`` ended with status 1 (this miss, the two
+reading the bench, not by a run with other patterns. A better test must also see every neighbouring pair
+holding equal bits (10664d6 does so, ``runs/v5_release_1_1.rst``); the bad input stays as it is. ``make signoff`` ended with status 1 (this miss, the two
 top sign-offs and the feed-point check).

@@ -93,3 +93,65 @@ neighbours. The tree stage still judges regions on the estimate, so the south re
 came out 21.5 ps early; the limit keeps 23.6 ps of room.
 
 The top's hold at FF is 4.5 ps, on the input ``cfg_data[3]`` against its port constraint; v4 had 13.4 ps there.
+
+The pin-budget ECO and its sign-off
+-----------------------------------
+
+Before the ECO, the flat tables on sign-off's files of the top (``make eco1``'s first step) closed flat timing
+(setup +25.0 ps, hold +8.6 ps at FF) and left 12 pin-budget failures, all on the top's side of ``scan_in`` (u_part0,
+u_part1, u_part2 and u_part3; the closest u_part3 ``scan_in[0]`` at 16.6 ps against 30). Round 1 (choose 172 s,
+apply with its routing 1,119 s) planned 25 changes for 13 pins: no buffer added, 10 scan repeaters removed and 15
+buffers resized, each pin estimated at 36.6 ps or more on the top's side; its router ended with 0 markers and 28 nets
+routed again. On round 1's own extraction one pin was short (u_part1 ``scan_in[1]``, 20.4 ps). Round 2 (choose 94 s,
+apply 928 s) resized ``input5805`` again and ``wire1730``, 4 nets routed again, 0 markers.
+
+``signoff run signoff/vcor_top_eco1.toml -j 12 --release``:
+
+.. code-block:: text
+
+   SIGNOFF PASS vcor_top_eco1: 32 passed; not applicable: antenna, rebuilt   (release: true)
+   figures: cell_area_um2=7000.9 wire_length_um=4.2322e+05 power_mw=128.62 setup_slack_ns=0.025074
+            hold_slack_ns=0.006926
+   frozen  ports, pins, pin_order, outline, clock_tree, logic: 0 changes
+   goals   cells_added 0 (at most 10), cells_removed 10 (13), cells_resized 16 (19), cells_moved 0 (29),
+           nets_rerouted 231 (461)
+   clocks  port_skew/func/SS/clk 0.026489 ns (at most 0.05); 0 of 802 port registers over
+   slack   setup/func/SS 0.025074 ns; hold/func/FF 0.006926 ns (cfg_data[3] to u_cfg.u_skid.second[3])
+   mutants 26 of 30 (survivors 6, 11, 16, 23), control 18 of 20 (95, 101; 100 set aside)
+
+Own checks on the ECO's database
+--------------------------------
+
+``make check-own`` with ``CHECK_SOURCE=signoff SIGNOFF_TOP_OUT=build/signoff/vcor_top_eco1 CHECK_TAG=_eco1
+FLAT_HOLD_FLOOR_NS=0.005``:
+
+.. code-block:: text
+
+   FOUR-STATE PASS: 5596 cycles after a 8-cycle reset, 2112 result beats, 2796 snapshot beats
+   PASS partition starting utilization 54.11%;  part SLVT 7.35%;  top SLVT 3673 of 49511 cells, 7.42%
+   PASS top outline 329.6 x 225.7 um, ratio 1.460; vertical channel 10.044 um, middle channel 11.880 um
+   flat func slow setup 0.0251 hold 0.0334   func fast setup 0.2248 hold 0.0086   (ns; shift the same hold)
+   PASS flat timing: no negative setup or hold slack, hold at least 0.0050 ns in func, shift at slow, fast
+   PASS pin budgets: both sides of 96 groups of four copies keep at least 30 ps, and 16 groups keep their hold
+        budgets, in func, shift at slow, fast
+   SCAN PASS: 4 chains, 4517 flops, 1194 cycles, 293868 bits checked, 4 capture edges         (partition)
+   SCAN PASS: 20 chains, 26391 flops, 2145 cycles, 1731944 bits checked, 4 capture edges      (top)
+   check-own: all 5 checks passed
+
+The closest pin keeps 37.4 ps on the top's side (u_part1 ``scan_in[3]``), and every ``scan_in`` arrives 59.2 ps or
+more after its copy's mean clock at FF against the 40 ps hold budget (``doc/budgets_per_copy.rst``, written by
+``scripts/budget_table.py`` from these tables).
+
+``make check-own-fail``: flat, flat_hold_floor, budgets_top, budgets_partition, budgets_hold, four_state_reset,
+four_state_copy, scan_swap, scan_cut, scan_control and targets each failed as they must (``check-own-fail: all 8
+bad inputs failed as expected``, the eight make targets holding the eleven inputs). ``scan_swap``, which v4's bench
+let pass, now fails: ``ERROR chain at port 1, flop 501 of 1130, edge 1130: QN is 0, expected 1``. The whole run
+ended with status 0 at 09:17 UTC, 5 h 44 min after its start.
+
+Hand-off
+--------
+
+From v5's databases, ``make handoff HANDOFF_TOP_STAGE=7_eco`` wrote 19 files, and ``make check-handoff`` gave
+``check-handoff: 5 of 5 views pass`` (GDS with the partition placed 4 times, the netlist linked at three corners,
+the partition's abstract and Liberty, SPEF of both levels at three corners, and 6 plain SDC files read in a fresh
+folder and a clean environment; the top's 786 ports with 1,572 delays, each naming its reference pin).

@@ -15,12 +15,14 @@ again from the repaired RTL, with a timing ECO on the routed top for the pin bud
 10664d6, the steps of `make signoff` from an empty `build/`, `runs/v5_release_1_1.rst`) gives both levels SIGNOFF
 PASS under signoff's release bars: `vcor_part` (29 checks) and `vcor_top` (31 checks; setup +25.0 ps, hold +4.5 ps,
 port-register skew 26.4 ps against 50). The earlier release run v4 had failed the top on that skew alone (51.2 ps);
-the repair is the clock-region delay stages of the tree stage (084dc25). The pin-budget ECO's sign-off and the own
-checks on its database are recorded under "Release 1.1" below.
+the repair is the clock-region delay stages of the tree stage (084dc25). The pin-budget ECO on the routed top
+(`vcor_top_eco1`) has SIGNOFF PASS under the release bars too (32 checks, frozen and every goal met), and every own
+check passes on its database (flat timing, the partition pin budgets, scan, four-state, targets), with each bad input
+seen failing. Release 1.1 is signed off at commit 10664d6.
 
 The RTL of release 1.0 is ab21fce; the repaired RTL of release 1.1 is c45a43c (see below).
 
-![vcor_top layout of release run v4 after the pin-budget ECO: four partitions in two columns, the channels between them, the east column with the normalization pipeline and its memories, port buses by edge](runs/layout_v4_eco1.png)
+![vcor_top layout of release run v5 after the pin-budget ECO: four partitions in two columns, the channels between them, the east column with the normalization pipeline and its memories, port buses by edge](runs/layout_v5_eco1.png)
 
 ## Targets and results
 
@@ -31,46 +33,42 @@ SRAM powers as specified (power, IR drop, paths through the SRAMs) are estimates
 | Target | Specification | Measured | Commit, run | Status |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS under the release bars, 29 checks: setup +32.8 ps, hold +8.8 ps over every mode and corner, LVS, DRC, IR 0.20% of its 1.0% share, coverage 100% of lines and branches; layout byte for byte v4's (release 1.0: PASS, 44b1717, v1) | 10664d6, v5 | met |
-| Top sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS under the release bars, 31 checks (LVS, DRC, IR, electrical, slack, clocks, gate-level simulation, mutants, coverage, faults, levels and goals among them); v4 had failed clocks alone. Release 1.0: SIGNOFF PASS, 30 checks (44b1717, v1) | 10664d6, v5 | met |
-| Setup and hold at 1.0 GHz, top | closed at SS and FF, extracted | setup +25.0 ps (SS), hold +4.5 ps (FF, the input `cfg_data[3]` against its port constraint), every mode and corner (v4: +12.4, +13.4 ps; release 1.0: +14.9, +12.7 ps, v1) | 10664d6, v5 | met (paths through the SRAMs are estimates) |
-| Setup and hold, flat across both levels | closed, hold at least +5 ps | setup +12.4 ps, hold +8.7 ps (FF) and +32.1 ps (SS), both modes, on the ECO's database (`make check-own`, hold floor 5 ps) | 46c541e, v4 | met |
+| Top sign-off | SIGNOFF PASS | release 1.1: `vcor_top` SIGNOFF PASS under the release bars, 31 checks (LVS, DRC, IR, electrical, slack, clocks, gate-level simulation, mutants, coverage, faults, levels and goals among them), and the ECO's `vcor_top_eco1` SIGNOFF PASS, 32 checks (frozen; goals: 0 cells added, 10 removed, 16 resized, 0 moved, 231 nets rerouted); v4 had failed clocks alone. Release 1.0: SIGNOFF PASS, 30 checks (44b1717, v1) | 10664d6, v5 | met |
+| Setup and hold at 1.0 GHz, top | closed at SS and FF, extracted | after the ECO: setup +25.1 ps (SS), hold +6.9 ps (FF, the input `cfg_data[3]` against its port constraint); before it +25.0 and +4.5 ps; every mode and corner (v4: +12.4, +13.4 ps; release 1.0: +14.9, +12.7 ps, v1) | 10664d6, v5 | met (paths through the SRAMs are estimates) |
+| Setup and hold, flat across both levels | closed, hold at least +5 ps | setup +25.1 ps, hold +8.6 ps (FF) and +33.4 ps (SS), both modes, on the ECO's database (`make check-own`, hold floor 5 ps) | 10664d6, v5 | met |
 | Slew at the top | at most 0.32 ns | no pin over at any corner (worst 0.3141 ns at SS) | 10664d6, v5 | met |
-| Partition pin budgets in all four contexts | each side keeps 30 ps in every context, corner and mode | after the ECO's two rounds on v4's top, on sign-off's files: both sides of all 96 pin groups of the four copies keep 30 ps in func and shift at SS and FF, the closest 36.1 ps (u_part0 `scan_in`, top's side), and every `scan_in` arrives 56.5 ps or more after its copy's mean clock at FF (budget 40); before the ECO, 6 failures on the top's side of `scan_in` (`doc/budgets_per_copy.rst`) | 46c541e, v4 | met on the ECO's layout; open until a signed-off release carries it |
+| Partition pin budgets in all four contexts | each side keeps 30 ps in every context, corner and mode | after the ECO's two rounds, on sign-off's files: both sides of all 96 pin groups of the four copies keep 30 ps in func and shift at SS and FF, the closest 37.4 ps (u_part1 `scan_in[3]`, top's side), and every `scan_in` arrives 59.2 ps or more after its copy's mean clock at FF (budget 40); before the ECO, 12 failures on the top's side of `scan_in` (`doc/budgets_per_copy.rst`) | 10664d6, v5 | met |
 | Copies' clock balance | within 15 ps of the top's port registers | -7.0 to +4.1 ps at SS (placement estimates, after the tree) | 10664d6, v5 | met |
-| Port-register skew, top | within 50 ps of the mean (signoff's clocks check) | 26.4 ps at SS (0 of 802 port registers over), 19.6 at TT, 22.8 at FF; v4 51.2 ps at SS; release 1.0: 48.7 ps (v1) | 10664d6, v5 | met |
+| Port-register skew, top | within 50 ps of the mean (signoff's clocks check) | 26.4 ps at SS (0 of 802 port registers over; 26.5 after the ECO), 19.6 at TT, 22.8 at FF; v4 51.2 ps at SS; release 1.0: 48.7 ps (v1) | 10664d6, v5 | met |
 | Static IR drop | at most 3% (1.0% partition, 2.0% top) | partition 0.20%; top 1.21% (VDD) and 1.40% (VSS), each partition at its own run's 23.59 mW | 10664d6, v5 | met (estimate) |
 | SLVT share, each level | at most 32% | partition 7.35%, top 7.39% (routed) | 10664d6, v5 | met |
 | Scan hold buffers at the top | the chains' order set by clock leaf | 6,279 hold buffers after the tree at a 15 ps margin (7,059 at 8 ps in r2), 171 lock-up latches; 49,554 cells at the end (50,723 in r3) | 44b1717, v1 | met |
-| Partition starting utilization | 54% | 54.11% at floorplan (die 96.66 um square) | 46c541e, v4 | met |
-| Scan | every chain shifts | 20 chains, 26,391 flops, 2,145 cycles, through the partition's signed-off netlist and the ECO top's sign-off netlist, with the top's reordered chains and lock-up latches; the partition alone 4 chains, 4,517 flops. The check's swap bad input did not fail (open list) | 46c541e, v4 | met |
-| Ingress to every counter | equal, at most 5 cycles | 5 and 5 (bench `test=latency`, which fails on any other value; RTL and both levels' netlists in sign-off's bench and gate-level checks) | 46c541e, v4 | met |
-| Snapshot bus | exactly 3 cycles | 3 (bench `test=latency`, as above) | 46c541e, v4 | met |
-| Readout after a marker, `res_ready` high | at most 1,200 cycles | 1,077 (bench `test=workload`); a readout begun with an overrun and a waiting grid packet keeps the bound (bench `test=overrun_load`) | 46c541e, v4 | met |
+| Partition starting utilization | 54% | 54.11% at floorplan (die 96.66 um square) | 10664d6, v5 | met |
+| Scan | every chain shifts | 20 chains, 26,391 flops, 2,145 cycles, 1,731,944 bits checked, through the partition's signed-off netlist and the ECO top's sign-off netlist, with the top's reordered chains and lock-up latches; the partition alone 4 chains, 4,517 flops. Every bad input of the check fails, the neighbour swap included (bench of 10664d6) | 10664d6, v5 | met |
+| Ingress to every counter | equal, at most 5 cycles | 5 and 5 (bench `test=latency`, which fails on any other value; RTL and both levels' netlists in sign-off's bench and gate-level checks) | 10664d6, v5 | met |
+| Snapshot bus | exactly 3 cycles | 3 (bench `test=latency`, as above) | 10664d6, v5 | met |
+| Readout after a marker, `res_ready` high | at most 1,200 cycles | 1,077 (bench `test=workload`); a readout begun with an overrun and a waiting grid packet keeps the bound (bench `test=overrun_load`) | 10664d6, v5 | met |
 | Power, typical corner | (estimate) | partition 23.59 mW, top 128.6 mW with the four partitions, on the bench's workload | 10664d6, v5 | estimate |
 | Top outline | about 3:2, channels at most 12 um | 329.616 x 225.720 um (1.46), channels 10.0 and 11.9 um | 44b1717, v1 | met |
-| Partition size | about 25,000 cells | 31,272 cells after synthesis (`SHORT_W` 12) | 46c541e, v4 | over plan |
-| Top's own logic | about 17,000 cells | 37,271 cells after synthesis | 46c541e, v4 | over plan |
+| Partition size | about 25,000 cells | 31,272 cells after synthesis (`SHORT_W` 12) | 10664d6, v5 | over plan |
+| Top's own logic | about 17,000 cells | 37,271 cells after synthesis | 10664d6, v5 | over plan |
 | Mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, partition 30 of 30 and 19 of 20; the survivors stand, each with the reason no port-level test reaches it (`runs/m2_mutants.rst`, `runs/b2_repair_benches.rst`) | 10664d6, v5 | met |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.6% of branches, partition 100% and 100% | 10664d6, v5 | met |
 
 Open, with what limits each:
 
-- Partition pin budgets (own check, `signoff/pending`), after three attempts: the 0.60 ns split (f2, f3), the
-  0.75 ns split with the first flop at the pin (f4), and in v1 a 40 ps hold budget on `scan_in` with repeaters on
-  the top's 16 `scan_in` nets, which left u_part2's `scan_in` and u_part3's `scan_out[2]` short on the top's side.
-  The fourth and fifth attempts are the timing ECO of release 1.1 (`make eco1`): in a development run on release
-  1.0's top it closed every pin, and in v4 (below) it takes the six failures of the new top's `scan_in` pins in
-  two rounds. It stays open until a signed-off release carries it.
-- The scan check's bad input `scan_swap` (two neighbouring flops exchanged in the partition's chain file) did not
-  fail on v4's partition: the bench compares each flop once, after one random pattern, and tells two neighbours
-  apart only where their pattern bits are equal (half of all pairs). The check needs a second pattern in which
-  every neighbouring pair differs (`runs/v4_release_1_1.rst`). Every other own check failed on its bad input.
-- Mutant survivors at the top (v4: 6, 11, 16 and 23 of the main draw, 95 and 101 of the control draw; the
+- The scan check (`tb/vcor_scan_tb.sv`) does not compare what the capture edges capture (a netlist whose chain
+  flops ignored `scan_en` low would pass), runs one fixed seed, and runs in Icarus without cell delays: it shows
+  that the chains connect and shift, not that they meet timing (signoff's shift mode times them).
+- The tree stage judges its clock regions on estimated wires, and the channel's trunk wires come out with about
+  half their estimated capacitance (`runs/v5_release_1_1.rst`): in v5 the south region, given no delay stage at
+  -6.3 ps, came out 21.5 ps early on the routed wires. The skew keeps 23.6 ps of room to the limit.
+- Mutant survivors at the top (v5 as v4: 6, 11, 16 and 23 of the main draw, 95 and 101 of the control draw; the
   partition's 110): unit benches kill 6 and 16 outside the mutant check, which cannot run them
   (`runs/m3_unit_benches.rst`); 11, 101 and 110 leave a clock gate or a memory enable on, which changes power and
   nothing at the ports; 23 and 95 keep the reasons of `runs/m2_mutants.rst`.
 
-The layout picture above is v4's top after the ECO (`make picture-eco1`); v4's partition is in `runs/layout_v4_part.png`, and release 1.0's v1 in `runs/layout.png` and `runs/layout_part.png`.
+The layout picture above is v5's top after the ECO (`make picture-eco1`); the partition, byte for byte the same in v4 and v5, is in `runs/layout_v4_part.png`, and release 1.0's v1 in `runs/layout.png` and `runs/layout_part.png`.
 
 ## RTL freeze
 
@@ -112,13 +110,16 @@ and their inputs as they are and add release 1.1's ECO stage, its sign-off confi
 the top's sign-off configuration now shares its settings with the ECO's (`signoff/vcor_top_base.toml`) and runs
 two `[[fault]]` entries for the unit benches.
 
-## Release 1.1 (not signed off)
+## Release 1.1
 
 Release run v5 (10664d6, `runs/v5_release_1_1.rst`) built both levels again from an empty `build/` with the
 tree stage's clock-region delay stages (084dc25) and the top on 12 threads. Both levels have SIGNOFF PASS under the
 release bars: the partition with v4's figures (its layout is byte for byte v4's), the top with 31 checks, setup
-+25.0 ps, hold +4.5 ps and a port-register skew of 26.4 ps (v4: 51.2). The ECO's sign-off and the own checks on
-v5 follow below when measured; the account of v4 that follows is kept as that run's record.
++25.0 ps, hold +4.5 ps and a port-register skew of 26.4 ps (v4: 51.2). The pin-budget ECO took the top's 12 pin
+failures (all on the top's side of `scan_in`) to none in two rounds (25 changes, then 2), and `vcor_top_eco1` has
+SIGNOFF PASS under the release bars with frozen ports, pins, outline, tree and logic. The own checks pass on its
+database, every bad input fails, and `make handoff` and `make check-handoff` pass, 5 of 5 views, from v5's
+databases. The account of v4 that follows is kept as that run's record.
 
 Release 1.1 is release 1.0's design with six faults of the RTL and the hand-off's SDC view repaired, laid out again
 from the repaired RTL, and with the partition pin budgets closed by a timing ECO on the routed top. Its release run
@@ -135,8 +136,8 @@ belongs in the tree stage, since the pin-budget ECO keeps the tree as it is: 084
 stages ahead of its root buffer while its registers' mean is more than half a stage (9 ps) before the mean register
 clock, and runs the top on 12 threads so that a clean-build release run fits the machine's working session. In a
 development run to global route (dev22) the west region then sits 0.5 ps from the mean at the tree (v4: 20.0 ps
-early) and every port register within 27.7 ps at global route (v4: 31.6), with setup +7.4 ps and hold +15.0 ps; it
-has not been routed or signed off, and the item stands in `signoff/pending` until a release run measures it. v4's
+early) and every port register within 27.7 ps at global route (v4: 31.6), with setup +7.4 ps and hold +15.0 ps; release
+run v5 then routed and signed it off (26.4 ps at SS). v4's
 `make signoff` also failed its feed-point check on a fault of that script (it read the sources from the wrong
 configuration), mended in 7292a61; the check passes on v4's floorplan.
 
