@@ -217,8 +217,8 @@ bad input.
 | Command | Result |
 |---|---|
 | `make part`, `make top` | both levels through detailed placement |
-| `make gds LEVEL=vcor_part`, `make views LEVEL=vcor_part`, `make gds LEVEL=vcor_top` | a level to GDS; the partition's views for the top (50 minutes for the partition on 4 threads in v4; the top took 3 h 38 min of stage time on 8 threads in v4 and now runs on 12) |
-| `make signoff` | every level from a clean checkout to GDS, the pictures, signoff of both levels and the project's own checks (run v4, the top on 8 threads: 50 minutes for the partition and its views, 3 h 35 min for the top, 15 minutes for the partition's sign-off, 35 for the top's, 50 for the ECO's two rounds, 40 for its sign-off, then the own checks, about 7 hours in all on 15 cores; the top now runs on 12); `SIGNOFF_ARGS="-j 8 --release"` applies the release bars, and `--record` must be given in a run of its own |
+| `make gds LEVEL=vcor_part`, `make views LEVEL=vcor_part`, `make gds LEVEL=vcor_top` | a level to GDS; the partition's views for the top (37 minutes for the partition and its views on 4 threads in v5; the top 3 h 32 min of stage time on 12 threads in v5, 3 h 8 min of it in detailed route) |
+| `make signoff` | every level from a clean checkout to GDS, the pictures, signoff of both levels and the project's own checks (run v5, `runs/v5_release_1_1.rst`, 5 h 44 min on 15 cores with three steps overlapped: 37 minutes for the partition and its views, 3 h 47 min for the top to its picture, beside it 23 minutes for the partition's sign-off; 34 minutes for the top's sign-off, beside it the ECO's two rounds (50 minutes); 28 minutes for the ECO's sign-off, beside it the own checks and their bad inputs; one plain `make signoff` runs the same steps one after another, about 7 hours in v4); `SIGNOFF_ARGS="-j 12 --release"` applies the release bars, and `--record` must be given in a run of its own |
 | `make eco1` | the pin-budget ECO of release 1.1 on the routed top (`build/vcor_top/7_eco.*`); it needs sign-off's run of the top (`build/signoff/vcor_top`) |
 | `make report-port-skew` | the clock arrivals of the top's port registers on sign-off's slow parasitics, with the clock paths of the extremes |
 | `make units`, `make units-fail` | the unit benches of `tb/units` on the RTL, and on copies with each mutant patch, where each must fail |
