@@ -11,7 +11,8 @@ A fresh clone of main at commit b5f5342 (v4's design and flow, the clock-region 
 run by a script in the same order, with three overlaps: the partition's sign-off (``-j 3``) ran beside the top's
 layout, the pin-budget ECO (``make eco1``) started once the top's sign-off had written the netlist and parasitics
 that the ECO reads, and the own checks once the ECO's sign-off had written its own. Every command and every input is
-that of ``make signoff``. The release bars apply: nothing may be open. The run started at 03:33 UTC on a machine of
+that of ``make signoff``. The first script ran the partition's sign-off beside the top; at 05:33, while the
+top routed, a second script took over the steps after the top's picture to add the other two overlaps. The release bars apply: nothing may be open. The run started at 03:33 UTC on a machine of
 15 cores and 47 GB.
 
 Partition
